@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, in three passes: ordinary operation, limits and
+errors, and budgets. A second reading of the plan against the requirements
+added the R2 cases. Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. A row marked *open*
+names a test or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The plan counted 6,500 flops, but its own storage needs about 8,500, so
+       a 1.9 x 1.3 mm core runs over 54% or breaks 1.6:1.
+     - serious
+     - Flops counted from the storage list. The outline is drawn from the first
+       synthesis's real count.
+     - First-synthesis record in ``runs/``, floorplan check script.
+   * - DR-2
+     - The geometry RAM at mid-height of the west edge covered the hit pins,
+       and its Metal1 to Metal4 obstruction left no way in.
+     - serious
+     - Geometry RAM on the east edge, upper half of the band, pins facing
+       south. ROI and clock pins below it.
+     - Floorplan check script (macro places, orientations, pin sides),
+       placement picture in ``runs/``.
+   * - DR-3
+     - SRAM address and data hold is 0.92 to 1.00 ns at slow, so an early
+       clock of 0.5 to 0.8 ns leaves -0.1 to -0.4 ns after OCV on 368 pins.
+     - serious
+     - SRAM clocks early by at least 1.0 ns at slow after OCV. Plain buffers
+       for the rest, no delay cells.
+     - *open*: sign-off hold at both corners, hold-buffer share script, SRAM
+       skew report.
+   * - DR-4
+     - Each delay cell needs four to seven buffers in the ECO, so a frozen
+       design with 4% delay cells spends more than the 8% change budget.
+     - serious
+     - Delay cells and drive-16 buffers and inverters are off every cell list
+       of the frozen flow.
+     - Flow settings (``DONT_USE_CELLS``). *Open*: banned-cell count on the
+       frozen and ECO databases.
+   * - DR-5
+     - One selector datapath needs 64 cycles a seed at full bins, so the rate
+       stops scaling above six columns.
+     - serious
+     - Two search lanes (layers 0 and 1, layers 2 and 3).
+     - Bench run ``full_bins`` with its interval figure.
+   * - DR-6
+     - Bunches closed on an all-ones trailer that the stream does not define,
+       and an all-ones payload is a legal hit.
+     - serious
+     - A bunch closes on a later bunch's hit or after ``IDLE_TIMEOUT``. Every
+       payload is stored.
+     - Bench run ``bunch_cases`` (no trailer, all-ones payload, pause, empty
+       bunch).
+   * - DR-7
+     - A register-port reset while a geometry write waits clears the address
+       and data under the core's request. A core reset during a read lets
+       the register side acknowledge with cleared data.
+     - serious
+     - Holding registers without reset, the core works from its own copy, read
+       data without reset loaded after the synchronized acknowledge, minimum
+       reset lengths that cover the longest access.
+     - Bench runs ``core_reset``, ``reg_reset`` and ``both_resets``.
+   * - DR-8
+     - A seed waiting for a future bunch holds an older bank, so hits stop. A
+       seed link lagging more than a bunch loses seeds, and tags wrap.
+     - serious
+     - A waiting seed holds no bank. Release needs a seed of a later bunch.
+       Seeds beyond the tag window are dropped and counted.
+     - Bench run ``bunch_cases`` (lagging seeds, seed far ahead, wrapped tag,
+       idle streams).
+   * - DR-9
+     - With only two bunches in flight, four-seed bunches of 256 hits reach
+       one seed per 97 cycles, not 64.
+     - serious
+     - The rate is stated for bunch shapes whose hits fit in the seeds' time
+       (see R2-6). A second run reports two-seed bunches.
+     - Bench runs ``workload`` and ``two_seed``.
+   * - DR-10
+     - Keeping the prediction without a hit needs both covariances until the
+       search ends, and issuing the update after the residual takes 40 to 47
+       cycles.
+     - serious
+     - Two covariance sets with a select bit. Only the state update follows
+       the residual.
+     - Assertion of the 36-cycle bound in ``kf_update_engine``, run by every
+       bench run.
+   * - DR-11
+     - Banks chosen by tag parity wait when the link skips an empty bunch.
+     - minor
+     - Banks allocated in arrival order with their tags. A seed of an empty
+       bunch runs without hits.
+     - Bench run ``bunch_cases`` (skipped bunch).
+   * - DR-12
+     - Seeds taken before the constants are loaded read random words and can
+       give a negative determinant.
+     - minor
+     - ``enable`` holds both ready outputs low. A determinant at or below
+       ``DET_FLOOR`` keeps the prediction and emits the widest window.
+     - Bench run ``det_fail``, reference model tests.
+   * - DR-13
+     - The throughput formula ignored the selector's reads.
+     - minor
+     - As DR-5.
+     - As DR-5.
+   * - R2-1
+     - Two seeds of consecutive bunches sit in the seed stage before their
+       hits arrive. The first hit of the later bunch closes the earlier bank,
+       no context holds it and a later seed has been presented, so the bank is
+       freed before its seed is loaded.
+     - serious
+     - A bank is held by any seed in the seed stage with its tag, and is
+       released only when the head seed belongs to a later bunch.
+     - Bench run ``bunch_cases`` (back-to-back seeds before their hits).
+   * - R2-2
+     - After a long pause the tags wrap, and a new fill's first tag can match
+       a held bank or read as an old bunch.
+     - serious
+     - A ``flush`` command frees both banks and clears the tag history.
+       The integration notes require it between fills.
+     - Bench run ``bunch_cases`` (flush between fills).
+   * - R2-3
+     - A seed whose bunch never gets a hit either waits forever, or, if the
+       timer ran from an older hit, runs before its own hits arrive.
+     - serious
+     - For a waiting head seed with no bank of its tag, the idle counter
+       restarts when the seed reaches the head.
+     - Bench run ``bunch_cases`` (empty bunch, seed before its first hit).
+   * - R2-4
+     - A single fixed format for the inverse of S gives P - KP = -118 for
+       P = 16761 and R = 16, where +16 is right, and the model agrees.
+     - serious
+     - The inverse words are mantissas with a per-context exponent, and
+       updated variances are floored at 1. The model is checked against
+       floating point.
+     - Reference model tests (the case itself and simulated tracks).
+   * - R2-5
+     - The covariance update is issued after the residual in the plan's
+       count, so it lands 46 to 71 cycles after the residual.
+     - serious
+     - The covariance goes to the other set before the residual, and the
+       search is issued at most two turns before the last covariance turn.
+     - Engine assertion of the 36-cycle bound at the column count built.
+       *Open*: the bound at the other column counts is shown only by the
+       generator's placement rule.
+   * - R2-6
+     - 512 hits a layer take 2,048 cycles a bunch, while eight seeds take 512,
+       so the stated workload cannot reach one seed per 64 cycles.
+     - serious
+     - The rate is stated for bunches whose hits plus turnaround fit in
+       (seeds - 7) seed intervals. The workload uses 48 seeds and up to 128
+       hits a layer.
+     - Bench run ``workload`` and its ``seed_interval_cycles`` figure.

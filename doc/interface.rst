@@ -1,0 +1,294 @@
+Drawknife-KF interface
+======================
+
+Drawknife-KF takes pixel hits and outer-tracker seeds on two valid/ready
+streams, and returns one region of interest (ROI) per seed and layer on a third.
+Constants and the geometry RAM are written over a request/acknowledge register
+port in a clock domain of its own. Word formats and arithmetic are given in
+*Drawknife-KF specification*. This note gives what is seen at the ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - east
+     - core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - core reset, active low
+   * - ``hit_valid``, ``hit_data``
+     - in
+     - 1, 40
+     - ``clk``
+     - west
+     - hit stream
+   * - ``hit_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - hit stream
+   * - ``seed_valid``, ``seed_data``
+     - in
+     - 1, 64
+     - ``clk``
+     - north
+     - seed stream
+   * - ``seed_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - seed stream
+   * - ``roi_valid``, ``roi_data``
+     - out
+     - 1, 48
+     - ``clk``
+     - east
+     - ROI stream
+   * - ``roi_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - ROI stream
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register-port clock, 40 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register-port reset, active low
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - ``reg_clk``
+     - south
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - south
+     - register acknowledge and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static in ``func``
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - ``clk`` (0 to 7), ``reg_clk`` (8)
+     - south
+     - scan chains
+
+Every input is registered at the port with no logic before the flop, and every
+output comes straight from a flop.
+
+Streams
+-------
+
+A word moves on a rising ``clk`` edge where ``valid`` and ``ready`` are both
+high. ``valid`` and the data do not depend on ``ready``, and the block's
+``ready`` outputs do not depend on the inputs' ``valid`` in the same cycle.
+Once the block raises ``roi_valid`` it holds the word until it is taken.
+
+* ``hit_ready`` and ``seed_ready`` are low during a core reset and while
+  ``CONTROL.enable`` is 0. ``hit_ready`` is also low while a hit of a new bunch
+  waits for a free bank, and ``seed_ready`` while the seed stage holds two seeds.
+* ``roi_valid`` is low during a core reset.
+
+Ordering
+~~~~~~~~
+
+* A seed's four ROIs come out in layer order 3, 2, 1, 0. ROIs of different
+  seeds may interleave, and their order across seeds is free. A checker must
+  match ROIs by content within a bunch.
+* Hits of one bunch may interleave layers in any order. Within one bin of one
+  layer, the arrival order decides which of two hits with equal chi-square is
+  kept (the first).
+* Hits and seeds of one bunch may arrive in any order relative to each other. A
+  seed waits until its bunch is closed (a hit of a later bunch, or
+  ``IDLE_TIMEOUT`` cycles with no hit), so seeds arriving first are held, and
+  hits arriving after the bunch closed are dropped and counted.
+* Bunches must come in tag order on each stream. A seed older than the last
+  seed taken, or more than two bunches ahead of the newest closed bunch, is
+  dropped and counted.
+* Hits run at most two bunches ahead of the seeds. The hit stream stalls until
+  a seed of a later bunch is presented.
+* When a seed's bunch closes with no hits, the seed runs without hits and still
+  emits four ROIs.
+
+Back-pressure on ``roi_ready`` stalls only the contexts that reach their ROI
+step. The other contexts go on, and no word is lost.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_addr``, ``reg_we`` and ``reg_wdata`` stable, and holds
+them until ``reg_ack`` rises. The block raises ``reg_ack`` when the access is
+done, with ``reg_rdata`` valid on a read. The requester drops ``reg_req``, and
+the block then drops ``reg_ack``. ``reg_rdata`` holds its value until the next
+read completes. Addresses are byte addresses of 32-bit words, and bits 1:0 are
+ignored.
+
+An access takes about 8 to 18 ``reg_clk`` cycles, mostly synchronizer delay.
+A geometry RAM access waits at most eight ``clk`` cycles for a free cycle.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4B46_01xx
+     - 31:16 0x4B46, 15:8 version 1, 7:0 ``MAC_COLUMNS``
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``enable``; 1 ``flush`` (write 1, reads 0); 2 ``clear_counters``
+       (write 1, reads 0)
+   * - 0x0008
+     - ``STATUS``
+     - R
+     - 0
+     - 0 ``busy`` (a context busy or a seed held); 1 ``flush_pending``;
+       15:8 busy contexts; 17:16 bank 0 state; 19:18 bank 1 state (0 free,
+       1 filling, 2 closed)
+   * - 0x0010
+     - ``IDLE_TIMEOUT``
+     - RW
+     - 256
+     - 15:0 cycles
+   * - 0x0014
+     - ``DET_FLOOR``
+     - RW
+     - 0
+     - 31:0 signed
+   * - 0x0018
+     - ``N_SIGMA``
+     - RW
+     - 0x3030
+     - 7:0 ``N_SIGMA_P``, 15:8 ``N_SIGMA_Z``, Q4.4
+   * - 0x001C
+     - ``H_LIMIT_P``
+     - RW
+     - 0x07FF_0001
+     - 10:0 ``H_MIN_P``, 26:16 ``H_MAX_P``, azimuth LSB
+   * - 0x0020
+     - ``H_LIMIT_Z``
+     - RW
+     - 0x07FF_0001
+     - 10:0 ``H_MIN_Z``, 26:16 ``H_MAX_Z``, z LSB
+   * - 0x0040 + 4 l
+     - ``MEAS_VAR[l]``
+     - RW
+     - 0
+     - 15:0 ``MEAS_P``, 31:16 ``MEAS_Z`` for layer l (0 to 3), in the formats
+       of ``C_PP`` and ``C_ZZ``
+   * - 0x0080 + 4 i
+     - ``INIT_COV[i]``
+     - RW
+     - 0
+     - 15:0 entry i of the initial covariance (PP, PZ, PK, PT, ZZ, ZK, ZT, KK,
+       KT, TT for i = 0 to 9)
+   * - 0x0100 + 4 k
+     - counters
+     - R
+     - 0
+     - 15:0 counter k, in the order of the specification's counter table
+       (``seeds_accepted`` is k = 0, ``variance_floor`` k = 9)
+   * - 0x1000 to 0x13FC
+     - geometry RAM
+     - RW
+     - none
+     - word ``(address - 0x1000) / 4``
+
+Other addresses read as 0, and writes to them or to read-only registers are
+ignored. A write to a 16-bit or narrower field ignores the other bits, which
+read as 0.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A register write against an engine read of the geometry RAM: the engine read
+  goes first, and the register access takes the next free cycle, at most eight
+  cycles later. An engine read in the same cycle as a register write to that
+  word returns the old word.
+* A register write to a constant in use: the new value applies from the cycle
+  after the write. An operation, ROI or search that reads the constant uses the
+  value of its own cycle, so a seed in flight can see both. Software writes
+  constants with ``enable`` at 0 and ``busy`` clear.
+* ``flush`` while contexts are busy or seeds are held: it waits, with
+  ``flush_pending`` set, and acts in the first cycle in which none are.
+* ``clear_counters`` in the cycle of a counted event: the counter reads 0
+  afterwards, and the event is lost.
+* Hits and seeds of the same bunch: a seed is never bound to a bunch before it
+  closes, so all of the bunch's hits that are taken are searched.
+* A reset during a handshake: see below.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n``
+     - 16 ``clk`` cycles (136 ns)
+     - Clears the core: contexts, seeds held, banks, ROI FIFO, constants and
+       counters. ``hit_ready``, ``seed_ready`` and ``roi_valid`` are low
+       until it ends. SRAM contents are kept. It never raises ``reg_ack``. A
+       request pending at its end is performed then, once.
+   * - ``reg_rst_n``
+     - 16 ``reg_clk`` cycles (400 ns)
+     - Drops ``reg_ack`` and the request. An access that the core has taken is
+       completed exactly once, and its result is not reported. Requests are
+       taken again from the first ``reg_clk`` edge after it ends.
+
+Both resets may be asserted at any time and together. The first access after a
+reset ends behaves as any other.
+
+Integration
+-----------
+
+* The hit link stalls while seeds lag the hits by two bunches, so the seed link
+  must keep up on average.
+* Between fills that pause for 31 bunch periods or more, write ``flush`` before
+  either link restarts.
+* Load ``MEAS_VAR``, ``INIT_COV``, ``N_SIGMA``, ``H_LIMIT_*``, ``DET_FLOOR`` and
+  the geometry RAM with ``enable`` at 0, then set ``enable``.

@@ -1,0 +1,860 @@
+Drawknife-KF specification
+==========================
+
+Drawknife-KF is the Kalman-filter region-of-interest extrapolator of the
+vertex-detector data concentrator. It takes seeds from the outer tracker,
+refines each through the four pixel layers from the outermost (layer 3) to the
+innermost (layer 0), and at every layer asks the pixel front ends for a readout
+window whose size follows the projected covariance. It is one flat hard block
+(``drawknife_kf``) on IHP SG13G2, closed at 117.5 MHz with nine SRAM macros.
+
+What is seen at the ports and registers is given in *Drawknife-KF interface*.
+This note gives the arithmetic, the units, the rules the units follow, the
+floorplan and clocking, and the derivation of the main sizes and margins.
+
+Data flow
+---------
+
+Hits arrive on the west edge, one per cycle, and are written into the hit
+buffer, a ping-pong pair of 512x32 SRAMs per layer. Seeds arrive on the north
+edge. Once a seed's bunch is closed, the seed stage loads it into one of eight
+track contexts of the update engine. The engine serves the contexts in strict
+rotation, one per cycle, and steps each through the four layers. At each layer
+it predicts the state and covariance, forms the innovation covariance, inverts
+it with the inversion unit, sends the window to the ROI generator (which emits
+the ROI word on the east edge and starts a search), computes the gain and the
+updated covariance, and on a found hit adds the gain times the residual to the
+state. Constants and the geometry RAM are loaded over the register port on the
+south edge, in its own clock domain.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - seed stage
+     - ``kf_seed_stage``
+     - skid buffer, field unpack, eta bin, initial state, waits for its bunch
+   * - hit buffer
+     - ``kf_hit_buffer``
+     - hit input, bin and slot, occupancy counters, bank and bunch control
+   * - hit selector
+     - ``kf_hit_selector``
+     - two search lanes, window test, chi-square, keeps the least
+   * - update engine
+     - ``kf_update_engine``
+     - eight contexts, sequencer, operand network, ``MAC_COLUMNS`` columns
+   * - sequence table
+     - ``kf_sequence_rom``
+     - generated operation table, one per column count
+   * - inversion unit
+     - ``kf_inversion``
+     - 2x2 determinant, normalization, table seed, one Newton step
+   * - ROI generator
+     - ``kf_roi_gen``
+     - half-widths, pixel conversion, clamping, output FIFO, search requests
+   * - register port
+     - ``kf_reg_port``
+     - handshake crossing, constants, counters, geometry RAM arbitration
+   * - wrappers
+     - ``kf_sram_512x32``, ``kf_sram_256x32``, ``kf_clock_gate``,
+       ``kf_sync``, ``kf_reset_sync``
+     - kit cells, one module each
+
+Units and number formats
+------------------------
+
+Every state and covariance word is 16-bit two's complement. Lengths share one
+unit, so z and radius can be mixed without scaling.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Quantity
+     - Unit (one LSB)
+     - Notes
+   * - azimuth (phi)
+     - 2 pi / 65536 rad
+     - arithmetic on phi wraps modulo 2^16
+   * - z, radius
+     - 16 um
+     - radius is positive, below 32768
+   * - curvature (kappa)
+     - 2^-16 phi LSB per radius LSB
+     - phi moves by (kappa x dr) >> 16
+   * - cot theta (t)
+     - 2^-12
+     - z moves by (t x dr) >> 12
+
+Covariance entry ``P_ij`` is stored as ``P_ij x 2^(f_i + f_j)`` with ``P_ij``
+in the state LSB units above and the fraction bits below. The fraction bits of
+phi and z are fixed, because the ROI generator takes square roots of ``S00`` and
+``S11`` in those formats. Those of kappa and t belong to the operation table.
+
+.. list-table:: Covariance fraction bits
+   :header-rows: 1
+
+   * - State word
+     - f
+   * - phi
+     - 2
+   * - z
+     - 1
+   * - kappa
+     - -4
+   * - t
+     - 0
+
+The gains ``K`` and the inverse words ``W`` have formats that are fixed by the
+operation table only, and the table names them.
+
+Word format of the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Hit word (40 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:38
+     - layer
+   * - 37:32
+     - bunch tag
+   * - 31:16
+     - azimuth
+   * - 15:0
+     - z (signed)
+
+.. list-table:: Seed word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:58
+     - bunch tag
+   * - 57:45
+     - z0 (signed, z units)
+   * - 44:31
+     - cot theta (signed, 2^-10)
+   * - 30:15
+     - azimuth
+   * - 14:0
+     - curvature (signed, kappa units)
+
+.. list-table:: ROI word (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - layer
+   * - 45:40
+     - bunch tag
+   * - 39:30
+     - first pixel row
+   * - 29:20
+     - last pixel row
+   * - 19:10
+     - first pixel column
+   * - 9:0
+     - last pixel column
+
+Rows run along azimuth, columns along z. A first row above the last row means
+the window wraps through azimuth zero, and the readout takes rows from the first
+to 1023 and from 0 to the last.
+
+Seed stage
+----------
+
+The seed stage registers ``seed_data`` at the port, holds up to two seeds in a
+skid buffer, and presents the oldest (the head seed) to the bunch logic of the
+hit buffer. The initial state is:
+
+* ``X_P`` = azimuth.
+* ``X_Z`` = z0, sign-extended.
+* ``X_K`` = curvature, sign-extended.
+* ``X_T`` = cot theta, sign-extended and shifted left by 2.
+* eta bin = cot theta bits 13:9 with bit 13 inverted (32 bins, uniform in cot
+  theta).
+* The current covariance set takes the ten ``INIT_COV`` registers, the radius
+  word ``R_CUR`` is 0, and the layer is 3.
+
+The head seed leaves the stage when the bunch logic accepts or drops it, and a
+free context exists for an accepted seed. ``seed_ready`` is registered, and is
+low while ``enable`` is 0, while the core is in reset, and while the skid buffer
+is full.
+
+Hit buffer and bunches
+----------------------
+
+Hit storage
+~~~~~~~~~~~
+
+The hit buffer has two banks. Each bank is four 512x32 SRAMs, one per layer,
+and 256 occupancy counters (four layers of 64 azimuth bins, 0 to 8 hits).
+Bank 0 is the north strip of macros, bank 1 the south strip. A hit goes to bin
+``azimuth[15:10]`` of its layer, in slot ``occupancy``. SRAM address is
+``{bin, slot}``. The stored word is the 32-bit payload. A hit whose bin already
+holds eight is dropped and counted (``hits_bin_full``). Every payload value is
+a legal hit.
+
+Bank states
+~~~~~~~~~~~
+
+Each bank is free, filling or closed, and records the tag of its bunch. Tags are
+compared modulo 64. Tag ``a`` is later than ``b`` when ``(a - b) mod 64`` is
+1 to 31, and older when it is 32 to 63. The hit buffer keeps ``last_closed``,
+the newest bunch known to be complete, with a valid bit. After reset or a flush
+it is not valid and both banks are free.
+
+Hit rules, for a hit with tag ``t`` at the port register:
+
+1. A filling bank with tag ``t`` takes the hit.
+2. If ``last_closed`` is valid and ``t`` is not later than it, the hit is
+   dropped and counted (``hits_late``).
+3. Otherwise ``t`` starts a new bunch. A filling bank closes, and
+   ``last_closed`` becomes ``t - 1``. A free bank becomes filling with tag
+   ``t``, its 256 occupancy counters are cleared, and it takes the hit. With no
+   free bank, the hit waits in the port register and ``hit_ready`` stays low
+   until a bank is released.
+
+A bunch also closes by time. The idle counter counts cycles since the last hit
+that was taken, and restarts at the hit. It is held at 0 while a hit waits in
+the port register, so a bunch whose first hit waits for a bank is never
+declared empty. When it reaches ``IDLE_TIMEOUT``, a
+filling bank closes and ``last_closed`` takes its tag. The same counter also
+closes an empty bunch, as described under seed rules.
+
+Seed rules
+~~~~~~~~~~
+
+For the head seed with tag ``s``, in this order:
+
+1. If a seed has been accepted or dropped since the last reset or flush and
+   ``s`` is older than that seed's tag, the seed is out of order. It is dropped
+   and counted (``seeds_dropped``).
+2. If ``last_closed`` is valid and ``(s - last_closed) mod 64`` is 3 to 31, the
+   seed is more than two bunches ahead of the hits. It is dropped and counted.
+3. If a closed bank has tag ``s``, the seed is accepted and bound to that bank.
+4. If ``last_closed`` is valid and ``s`` is not later than it, the bunch closed
+   with no hits. The seed is accepted with no bank and runs without hits.
+5. Otherwise the seed waits. A filling bank with tag ``s`` is closed by its
+   timeout or by a later hit. If no bank has tag ``s``, the idle counter restarts
+   when the seed reaches the head. If the counter reaches ``IDLE_TIMEOUT``
+   with no hit taken, ``last_closed`` becomes ``s`` (the bunch is empty), and a
+   filling bank, if any, closes first.
+
+A seed for a later bunch waits at the head and holds no bank.
+
+Bank release
+~~~~~~~~~~~~
+
+A closed bank with tag ``b`` becomes free when all of these hold:
+
+* no context is bound to it,
+* no seed in the seed stage (skid buffer or head) has tag ``b``,
+* the head seed is valid and its tag is later than ``b``.
+
+Because release needs a seed of a later bunch, hits run at most two bunches
+ahead of seeds, and tags stay unambiguous while traffic flows. Between fills,
+when the links pause for longer than 31 bunch periods, tags can wrap. Software
+then writes ``flush`` in ``CONTROL`` before either link restarts. A flush frees
+both banks, clears ``last_closed`` and the last seed tag, and takes effect only
+while no context is busy and the seed stage is empty. It waits until then.
+
+Writer and readers never meet on one SRAM. The writer writes only the filling
+bank, and the selector reads only closed banks.
+
+Update engine
+-------------
+
+Contexts
+~~~~~~~~
+
+Each of the eight contexts holds the words below, a program counter, its layer,
+bunch tag, bank (or no bank), eta bin, the covariance select bit, the inversion
+exponent ``E`` (5 bits), and the flags ``busy``, ``det_fail``, ``found`` and
+``result_valid``.
+
+.. list-table:: Context words (16 bits each)
+   :header-rows: 1
+
+   * - Index
+     - Names
+     - Contents
+   * - 0 to 3
+     - ``X_P``, ``X_Z``, ``X_K``, ``X_T``
+     - state
+   * - 4 to 13
+     - ``C_PP``, ``C_PZ``, ``C_PK``, ``C_PT``, ``C_ZZ``, ``C_ZK``, ``C_ZT``,
+       ``C_KK``, ``C_KT``, ``C_TT``
+     - current (selected) covariance set
+   * - 14 to 23
+     - ``N_PP`` to ``N_TT``, same order
+     - the other covariance set
+   * - 24 to 31
+     - ``K_PP``, ``K_PZ``, ``K_ZP``, ``K_ZZ``, ``K_KP``, ``K_KZ``, ``K_TP``,
+       ``K_TZ``
+     - gain ``K_xm``: from residual ``m`` (P or Z) into state ``x``
+   * - 32 to 34
+     - ``W00``, ``W01``, ``W11``
+     - inverse of S, mantissas sharing ``E``
+   * - 35
+     - ``INVY``
+     - reciprocal mantissa from the inversion unit
+   * - 36, 37
+     - ``R_P``, ``R_Z``
+     - residuals of the selected hit
+   * - 38, 39
+     - ``S00``, ``S11``
+     - innovation variances
+   * - 40, 41
+     - ``DR``, ``R_CUR``
+     - radius step and current radius
+   * - 42 to 46
+     - ``G_RAD``, ``G_QK``, ``G_QT``, ``G_ROW``, ``G_COL``
+     - geometry words of the current layer and eta bin
+
+``S01`` is ``C_PZ`` and is not stored apart. The physical covariance sets are A
+and B. With select 0, ``C_*`` are set A and ``N_*`` set B. Flipping the select
+makes the updated set current.
+
+Operations
+~~~~~~~~~~
+
+Every column executes one operation per cycle:
+
+``result = c + sign x round((a x b) >> s)``
+
+* ``a``, ``b`` and ``c`` are 16-bit signed words, read when the operation is
+  issued. ``p = a x b`` is exact (32 bits).
+* The shift is ``s = shift`` or, for operations marked *exponent*,
+  ``s = shift - E``, which can be negative (down to -15).
+* ``round(p >> s)`` is ``p`` for ``s = 0``, ``(p + 2^(s-1)) >>> s``
+  (arithmetic shift) for ``s`` above 0, and exactly ``p x 2^-s`` for ``s``
+  below 0, all computed without overflow. For ``s`` of 32 or more it is 0.
+* ``sign`` is +1 or -1 (marked *negate*).
+* The sum is saturated to 16 bits. A saturation is counted once per operation.
+  Operations marked *wrap* (phi) keep the low 16 bits and never saturate.
+* Operations marked *floor* (updated variances) then replace a result below 1
+  with 1, and count the event (``variance_floor``).
+
+Operand sources are limited so that each column input has a small multiplexer.
+``ONE`` is the constant 1, ``ZERO`` the constant 0, and ``MEAS_P`` and
+``MEAS_Z`` are the ``MEAS_VAR`` register fields of the context's layer.
+
+.. list-table:: Operand sources
+   :header-rows: 1
+
+   * - Input
+     - Select code: source
+   * - a (5 bits)
+     - 0 to 3: ``X_P`` to ``X_T``; 4 to 13: ``C_PP`` to ``C_TT``; 14 to 21:
+       ``K_PP`` to ``K_TZ``; 22: ``S00``; 23: ``S11``; 24: ``R_CUR``; 25:
+       ``G_QK``; 26: ``G_QT``; 27: ``MEAS_P``; 28: ``MEAS_Z``; 29: ``G_RAD``;
+       30: ``ONE``; 31: ``ZERO``
+   * - b (4 bits)
+     - 0: ``ONE``; 1: ``DR``; 2: ``INVY``; 3: ``W00``; 4: ``W01``; 5:
+       ``W11``; 6: ``R_P``; 7: ``R_Z``; 8 to 14: ``C_PP``, ``C_PZ``, ``C_PK``,
+       ``C_PT``, ``C_ZZ``, ``C_ZK``, ``C_ZT``; 15: ``ZERO``
+   * - c (3 bits)
+     - 0: ``ZERO``; 1: the destination word; 2: the current-set twin of an
+       ``N_*`` destination; 3: ``G_RAD``; 4: ``C_PP``; 5: ``C_ZZ``; 6 and 7:
+       ``ZERO``
+
+Destinations are context words 0 to 34 and 38 to 41. Each destination word is
+written by one column only, given by the sequence table, so every word has a
+single result source.
+
+Sequence table
+~~~~~~~~~~~~~~
+
+The layer step is a fixed program of turns. A context's program counter selects
+one row of ``kf_sequence_rom`` in each of its turns. The row issues up to
+``MAC_COLUMNS`` operations and the control actions below. The table is written
+by ``tools/gen_sequence.py`` from the operation list of the reference model, for
+every column count from 4 to 8, and committed. ``doc/operations.rst`` is
+written by the same generator and lists every operation with its formats.
+
+.. list-table:: Control actions of a row
+   :header-rows: 1
+
+   * - Action
+     - Effect
+   * - ``fetch0``, ``fetch1``
+     - read geometry word 0 (into ``G_RAD``, ``G_QK``, ``G_QT``) or word 1
+       (into ``G_ROW``, ``G_COL``) for the context's layer and eta bin
+   * - ``invert``
+     - start the inversion unit on ``S00``, ``C_PZ``, ``S11``
+   * - ``branch_det``
+     - if ``det_fail``, continue at the table's failure row instead
+   * - ``search``
+     - request the ROI and the search; waits while the ROI FIFO has no free
+       slot or the layer's lane is busy
+   * - ``wait_result``
+     - wait until the search result has arrived
+   * - ``skip_no_hit``
+     - if not ``found``, go to the end row
+   * - ``end``
+     - flip the select if ``found``, then go to the next layer or free the
+       context after layer 0
+
+A waiting row issues nothing, and is executed again at the context's next turn.
+A freshly loaded context starts at row 0. Rows 0 and 1 (``fetch0`` and the
+radius step) run only for a fresh context. After ``end_step`` a context
+continues at ``loop_pc``, because the next layer's ``fetch0`` is issued in the
+invert row and its radius step in the end row. ``fetch0`` in row 0 reads the
+context's own layer, and in any other row the next layer (layer - 1). On layer
+0 that read and the end row's radius operations are harmless, since the
+context is then freed. The failure path at ``fail_pc`` is a ``fetch1`` row and
+a ``search`` row with ``skip_no_hit``. ``found`` is cleared when a search
+request issues, so that path always continues at ``end_pc``.
+
+``kf_sequence_rom`` has the parameter ``MAC_COLUMNS`` and is combinational:
+
+.. list-table:: Sequence table ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``pc``
+     - 6
+     - row
+   * - ``op_valid``
+     - C
+     - column issues an operation
+   * - ``op_dst``
+     - C x 6
+     - destination word index
+   * - ``op_a``, ``op_b``, ``op_c``
+     - C x 5, C x 4, C x 3
+     - operand select codes
+   * - ``op_shift``
+     - C x 6
+     - shift before the exponent
+   * - ``op_exponent``, ``op_negate``, ``op_wrap``, ``op_floor``
+     - C each
+     - operation marks
+   * - ``fetch0``, ``fetch1``, ``invert``, ``branch_det``, ``search``,
+       ``wait_result``, ``skip_no_hit``, ``end_step``
+     - 1 each
+     - control actions
+   * - ``fail_pc``, ``end_pc``, ``loop_pc``
+     - 6 each
+     - branch targets (constants)
+
+``kf_sequence_pkg`` gives ``dst_column(columns, word)``, the column that writes
+each destination word. A row with ``wait_result`` and ``skip_no_hit`` continues
+at ``end_pc`` when the result has no hit.
+One layer step issues 65 operations:
+
+.. list-table:: Layer step
+   :header-rows: 1
+
+   * - Phase
+     - Operations
+     - Depends on
+   * - radius step
+     - ``DR = G_RAD - R_CUR``, ``R_CUR = G_RAD``
+     - ``fetch0``
+   * - predict, first half
+     - ``X_P`` and ``X_Z`` moved by ``DR``; ``C_PP``, ``C_ZZ``, ``C_PZ`` with
+       the old ``C_PK``, ``C_ZT``, ``C_ZK``; ``C_PK``, ``C_PT``, ``C_ZK``,
+       ``C_ZT`` moved
+     - radius step
+   * - predict, second half
+     - ``C_PP``, ``C_ZZ``, ``C_PZ`` with the new ``C_PK``, ``C_ZT``, ``C_PT``;
+       ``C_KK += G_QK``, ``C_TT += G_QT``
+     - first half
+   * - innovation
+     - ``S00 = C_PP + MEAS_P``, ``S11 = C_ZZ + MEAS_Z``
+     - second half
+   * - inversion
+     - ``invert`` (unit, no operation)
+     - innovation
+   * - inverse words
+     - ``W00 = S11 x INVY``, ``W01 = -C_PZ x INVY``, ``W11 = S00 x INVY``
+     - inversion
+   * - gain
+     - ``K_xP = C_xP x W00 + C_xZ x W01``, ``K_xZ = C_xP x W01 + C_xZ x W11``
+       (16 operations, two dependent turns)
+     - inverse words
+   * - covariance
+     - ``N_ij = C_ij - K_iP x C_Pj - K_iZ x C_Zj`` for the ten entries (20
+       operations, two dependent turns; diagonal entries marked *floor*)
+     - gain
+   * - state update
+     - ``X_x += K_xP x R_P``, then ``X_x += K_xZ x R_Z`` (8 operations, two
+       turns)
+     - residual and gain
+
+The table places ``fetch1`` and ``search`` after the inverse words, never puts
+two fetches in consecutive turns of one context, and places ``search`` no more
+than two turns before the last covariance turn. The update bound below then
+holds at every column count.
+
+Update latency
+~~~~~~~~~~~~~~
+
+A column's latency from operand select to write-back is at most seven cycles, so
+a result is written before the same context's next turn. From the cycle in
+which a found residual is written into a context to the cycle in which the last
+state update is written and the select flips, at most 36 cycles pass. The
+covariance set that the flip selects is written by then. The engine asserts
+this bound (an SVA property in ``kf_update_engine``) on every update, and the
+testbench runs fail on it. The table puts ``search`` two turns before the last
+covariance turn, so the last state write is 47 cycles and the flip 48 cycles
+after the search turn. A found result must therefore reach the context at least
+12 cycles after its search turn, which the ROI generator and lane pipelines
+guarantee.
+
+Inversion unit
+--------------
+
+The unit takes ``S00``, ``S01`` (``C_PZ``) and ``S11`` and returns ``INVY``,
+``E`` and ``det_fail`` to the context before its next turn.
+
+1. ``det = S00 x S11 - S01 x S01``, 32-bit signed, exact.
+2. ``det_fail`` if ``det <= 0`` or ``det <= DET_FLOOR`` (signed). ``INVY``
+   and ``E`` are then 0 and the context keeps its prediction.
+3. ``n`` is the shift that brings bit 30 to the leading one: ``m = det << n``
+   has ``m[30] = 1`` (``n`` from 0 to 30). ``m15 = m[30:16]``, in
+   [2^14, 2^15).
+4. Table seed: ``y0 = RECIP_SEED[m15[13:8]]``, 64 entries of 16 bits,
+   ``RECIP_SEED[i] = floor(2^29 / (2^14 + 256 i + 128) + 0.5)``.
+5. Newton step: ``e = 2^30 - m15 x y0`` (32-bit), ``y1 = (y0 x e) >> 29``
+   (floor), clamped to 32767.
+6. ``INVY = y1``, ``E = n``. Then ``1 / det`` is close to
+   ``INVY x 2^(n - 45)``, and an inverse word ``W = (S x INVY) >> w`` stands
+   for ``W x 2^(w + E - 45)``. The operation table gives each ``w``.
+
+Determinant floor
+~~~~~~~~~~~~~~~~~
+
+A determinant at or below ``DET_FLOOR`` comes from a saturated or unloaded
+constant. The context then skips the inverse, gain and covariance phases, emits
+the layer's widest window (``H_MAX`` in both coordinates), runs no search, keeps
+the predicted state and covariance, and moves to the next layer. The event is
+counted (``det_fail``). The reference model does the same.
+
+ROI generator
+-------------
+
+For a ``search`` request the ROI generator computes:
+
+1. ``sigma_p = isqrt(S00)`` and ``sigma_z = isqrt(S11)``, where ``isqrt`` is
+   the floor of the square root of the word taken as unsigned (0 for a negative
+   word).
+2. ``h_p = (N_SIGMA_P x sigma_p) >> 6`` and ``h_z = (N_SIGMA_Z x sigma_z) >> 5``
+   (``N_SIGMA`` in Q4.4), each raised to ``H_MIN`` and then limited to
+   ``H_MAX`` of its coordinate.
+   With ``det_fail``, both are ``H_MAX``. ``H_MAX`` is at most 2047.
+3. Azimuth bounds ``phi_lo = X_P - h_p`` and ``phi_hi = X_P + h_p``, modulo
+   2^16. z bounds ``z_lo = X_Z - h_z`` and ``z_hi = X_Z + h_z``, saturated to
+   16 bits.
+4. Rows ``(phi x G_ROW) >> 22`` of each azimuth bound (phi unsigned) and columns
+   ``((z + 32768) x G_COL) >> 22`` of each z bound, 10 bits each.
+
+The ROI word goes to an eight-entry output FIFO, and the window, centre, inverse
+words, bank and context number go to the lane of the layer (lane 0 for layers 0
+and 1, lane 1 for layers 2 and 3). With ``det_fail`` the ROI is emitted and no
+search is run. The engine issues ``search`` only when a FIFO entry is reserved
+for it and the lane can take a request, so neither overflows. While
+``roi_ready`` holds the FIFO full, a context at ``search`` waits and the other
+contexts go on.
+
+Hit selector
+------------
+
+Each lane serves one search at a time, reads one candidate per cycle, and
+takes a new request once the reads of the previous one have been issued.
+
+1. Bins: ``b_lo = phi_lo[15:10]``, ``b_hi = phi_hi[15:10]``. If
+   ``(b_hi - b_lo) mod 64`` is 0 or 1, the lane reads ``b_lo`` and then ``b_hi``
+   (once if equal). Otherwise the search is cut (``search_cut``): with
+   ``b_c = X_P[15:10]``, it reads ``b_c - 1`` and ``b_c`` if ``X_P[9]`` is 0,
+   else ``b_c`` and ``b_c + 1``. The cut is counted for every search without
+   ``det_fail``, also for a seed with no bank.
+2. In each bin it reads slots 0 to occupancy - 1 of the bank's SRAM for the
+   layer. A search with no bank reads nothing.
+3. A candidate is inside when ``(phi - phi_lo) mod 2^16 <= (phi_hi - phi_lo) mod
+   2^16`` and ``z_lo <= z <= z_hi``. Others are skipped.
+4. Residuals ``rp = phi - X_P`` (16-bit wrap) and ``rz = z - X_Z``. Inside the
+   window both lie within 2047.
+5. ``t1 = W00 x rp + W01 x rz`` and ``t2 = W01 x rp + W11 x rz`` (exact),
+   ``chi = (t1 >>> 12) x rp + (t2 >>> 12) x rz`` (exact, signed).
+6. The first inside candidate is kept. A later one replaces it only if its
+   ``chi`` is strictly less.
+
+The result is ``found``, ``R_P`` and ``R_Z`` of the kept candidate. All
+candidates of a search share ``E``, so the mantissas order them correctly.
+
+Register port and constants
+---------------------------
+
+The register map is in *Drawknife-KF interface*. The constants (``CONTROL``,
+``IDLE_TIMEOUT``, ``DET_FLOOR``, ``N_SIGMA``, ``H_LIMIT_P``, ``H_LIMIT_Z``,
+``MEAS_VAR``, ``INIT_COV``) and the counters are in the ``clk`` domain. Units
+read the constants directly, so a write takes effect in the cycle after it is
+done. Software loads the constants and the geometry RAM with ``enable`` at 0,
+then sets ``enable``. To change them later it clears ``enable`` and waits until
+``STATUS.busy`` is 0.
+
+Geometry RAM
+~~~~~~~~~~~~
+
+The geometry RAM holds two words for each layer and eta bin, at word address
+``{layer, eta, word}``.
+
+.. list-table:: Geometry words
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:8
+     - Bits 7:0
+   * - 0
+     - radius (``G_RAD``)
+     - kappa scattering term (``G_QK``)
+     - t scattering term (``G_QT``)
+   * - 1
+     - row scale (``G_ROW``, bits 31:16)
+     - column scale (``G_COL``, bits 15:0)
+     -
+
+Engine reads take priority. A register access to the geometry RAM waits for a
+cycle with no engine read. Because no context fetches in two consecutive turns,
+at most eight cycles in a row carry engine reads, so a register access waits at
+most eight ``clk`` cycles.
+
+Handshake crossing
+~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side registers the port inputs. On a new request it loads the
+address, write flag and data into holding registers without reset, and raises
+its request level. The core sees the level through a two-flop synchronizer,
+copies the holding registers, performs the access (waiting for the geometry RAM
+if needed), loads its read-data register (no reset) on a read, and raises its
+acknowledge level. The ``reg_clk`` side sees it through a two-flop synchronizer,
+loads ``reg_rdata`` one cycle later and raises ``reg_ack`` in the same cycle,
+and drops its request level. The core drops its acknowledge once the request
+level has fallen. ``reg_ack`` falls after ``reg_req`` falls, and a new request
+is taken only when the synchronized acknowledge is low.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Both assert asynchronously and are released through a reset synchronizer in
+their own domain. In ``test_mode`` the flops take the reset straight from the
+pin.
+
+* A core reset clears the contexts, the seed stage, the hit buffer control, the
+  ROI FIFO, the constants and the counters. ``hit_ready`` and ``seed_ready`` are
+  low and ``roi_valid`` is low until the reset has ended. The SRAM contents are
+  kept. A core reset never raises the acknowledge. A request that is pending
+  when the core reset ends is performed then, once.
+* A register-port reset drops ``reg_ack`` and the request level. An access
+  that the core has already taken is completed exactly once, because the core
+  works from its own copy. No new request is taken before the reset ends.
+* The minimum length of ``rst_n`` is 16 ``clk`` cycles (136 ns), which is also
+  at least 6 ``reg_clk`` cycles at the register port's period.
+* The minimum length of ``reg_rst_n`` is 16 ``reg_clk`` cycles (400 ns), which
+  is at least 47 ``clk`` cycles. It covers the longest core access in progress
+  (three cycles of synchronizer, eight of geometry wait, the access and the
+  acknowledge), so the synchronized acknowledge is low again when the reset
+  ends.
+
+Counters
+~~~~~~~~
+
+Every counter is 16 bits and stops at 65535. ``CONTROL.clear_counters`` and a
+core reset clear them.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Name
+     - Counts
+   * - ``seeds_accepted``
+     - seeds loaded into a context
+   * - ``seeds_dropped``
+     - seeds out of order or beyond the tag window
+   * - ``hits_stored``
+     - hits written to a bank
+   * - ``hits_late``
+     - hits of a closed bunch
+   * - ``hits_bin_full``
+     - hits dropped because their bin held eight
+   * - ``rois_emitted``
+     - ROI words accepted at the port
+   * - ``det_fail``
+     - determinants at or below the floor
+   * - ``search_cut``
+     - searches cut to two bins
+   * - ``saturations``
+     - operations whose result was saturated
+   * - ``variance_floor``
+     - updated variances raised to 1
+
+Throughput and sizing
+---------------------
+
+A context issues one row per turn of eight cycles. The generated table for
+``MAC_COLUMNS`` = C has ``T(C)`` turns per layer step without waits, and a seed
+takes ``4 T(C) + 2`` turns with the two entry rows. Eight contexts then sustain
+one seed every ``4 T(C) + 2`` cycles. The target is
+``seed interval x C <= 384``.
+
+.. list-table:: Rows per layer step (from the operation table)
+   :header-rows: 1
+
+   * - C
+     - T(C)
+     - Interval (cycles)
+     - Interval x C
+   * - 4
+     - 20
+     - 82
+     - 328
+   * - 5
+     - 17
+     - 70
+     - 350
+   * - 6
+     - 15
+     - 62
+     - 372
+   * - 7
+     - 15
+     - 62
+     - 434
+   * - 8
+     - 15
+     - 62
+     - 496
+
+From six columns up the step's dependency chain (15 turns) sets the interval,
+so only four to six columns meet the target. Waits for the search add to these
+figures, and the bench measures the real interval. A lane reads at most 16 candidates a search and serves two layers,
+so at full bins it needs at most 2 x (16 + 2) lane cycles a seed, within the
+interval at every allowed column count up to six.
+
+The rate holds while a bunch's hits arrive faster than its seeds are processed.
+Hits arrive one per cycle, and a bank is released only when the first seed of a
+later bunch reaches the head. The rate therefore holds when the bunch's hits
+over all layers, plus about 100 cycles of turnaround, fit in
+``(seeds per bunch - 7)`` seed intervals. The workload run uses 48 seeds and up
+to 128 hits a layer a bunch. A second run with two-seed bunches reports its own
+rate as information.
+
+``MAC_COLUMNS`` is set after the first synthesis, within 4 to 8, to the count
+that comes nearest 32,000 placed cells.
+
+Clocks, test and power
+----------------------
+
+The core clock ``clk`` is 8.51 ns and ``reg_clk`` 25 ns, asynchronous. The
+``clk`` tree has one clock gate near the root for each unit and each SRAM,
+enabled while the unit has work, and gates at the register banks below them
+(each context's words, each column pipeline, each bank's occupancy counters).
+With no seeds or hits, only the root, the gates and the always-running control
+switch. Gates are ``sg13g2_slgcp_1`` behind ``kf_clock_gate``, with the test
+enable on ``scan_en``.
+
+Every flop is a scan flop. Nine chains are stitched by the flow: chains 0 to 7
+on ``clk`` and chain 8 on ``reg_clk``. No chain ends on a synchronizer's first
+stage.
+
+The SRAMs' clock pins are driven from the first level of the tree, early by at
+least 1.0 ns at the slow corner. Their read data is captured in flops beside
+each macro's pin edge.
+
+Internal interfaces
+-------------------
+
+Units talk over the signals below. All are in the ``clk`` domain, registered at
+the sender unless marked. ``ctx`` is a 3-bit context number.
+
+.. list-table:: Seed stage, hit buffer and engine
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``head_valid``, ``head_tag[5:0]``
+     - seed stage to hit buffer
+     - the head seed and its tag
+   * - ``stage_tags_valid[2:0]``, ``stage_tags[2:0][5:0]``
+     - seed stage to hit buffer
+     - every seed held in the stage, for bank release
+   * - ``head_verdict[1:0]``, ``head_bank``
+     - hit buffer to seed stage (combinational)
+     - wait, accept with bank, accept with no bank, or drop
+   * - ``head_take``
+     - seed stage to hit buffer (combinational)
+     - the head seed leaves this cycle (accepted into a context or dropped)
+   * - ``load_valid``, ``load_ready``
+     - seed stage and engine
+     - ``load_ready`` (combinational) is high when a context is free
+   * - ``load_state[3:0][15:0]``, ``load_eta[4:0]``, ``load_tag[5:0]``,
+       ``load_bank``, ``load_no_bank``
+     - seed stage to engine
+     - the seed's initial state and binding
+   * - ``ctx_busy[7:0]``, ``ctx_bank[7:0]``, ``ctx_no_bank[7:0]``
+     - engine to hit buffer
+     - which banks contexts hold
+
+.. list-table:: Engine, ROI generator and selector
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``search_valid``, ``search_ctx``, ``search_layer[1:0]``,
+       ``search_tag[5:0]``, ``search_bank``, ``search_no_bank``,
+       ``search_det_fail``, ``search_x_p``, ``search_x_z``, ``search_s00``,
+       ``search_s11``, ``search_w00``, ``search_w01``, ``search_w11``,
+       ``search_row_scale``, ``search_col_scale``
+     - engine to ROI generator
+     - one request, issued only when the next two signals allow it
+   * - ``roi_slot_free``
+     - ROI generator to engine
+     - a FIFO entry is free and not reserved
+   * - ``lane_free[1:0]``
+     - ROI generator to engine
+     - the lane can take a request
+   * - ``lane_req_valid``, ``lane_req_*``
+     - ROI generator to each selector lane
+     - window bounds, centre, inverse words, bank, layer, context
+   * - ``lane_idle``
+     - each selector lane to ROI generator
+     - the lane has issued its reads and can take a request
+   * - ``result_valid[1:0]``, ``result_ctx[1:0][2:0]``, ``result_found[1:0]``,
+       ``result_r_p[1:0][15:0]``, ``result_r_z[1:0][15:0]``
+     - selector to engine
+     - one result per lane, written into the context in the same cycle
+
+.. list-table:: Memories, constants and counters
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``occ_bank``, ``occ_layer``, ``occ_bin``, ``occ_count[3:0]``
+     - selector lane and hit buffer (one port a lane, combinational)
+     - occupancy of one bin
+   * - ``rd_en``, ``rd_bank``, ``rd_layer``, ``rd_addr[8:0]``, ``rd_data[31:0]``
+     - selector lane and hit buffer (one port a lane)
+     - SRAM read, data in a flop two cycles after ``rd_en``
+   * - ``geo_rd_en``, ``geo_rd_addr[7:0]``, ``geo_rd_data[31:0]``
+     - engine and register port
+     - geometry read, data in a flop two cycles after ``geo_rd_en``
+   * - constants
+     - register port to all units
+     - the register fields by name
+   * - ``count_*``
+     - units to register port
+     - one pulse (or a small count) per event
