@@ -105,7 +105,9 @@ Ports
      - scan chains
 
 Every input is registered at the port with no logic before the flop, and every
-output comes straight from a flop.
+output comes straight from a flop. ``roi_ready`` is the one exception: it
+enables the output FIFO's pop in its own cycle, so that a word can be taken on
+every edge, and its 3.8 ns budget covers that logic.
 
 Streams
 -------

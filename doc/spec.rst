@@ -231,9 +231,11 @@ Seed rules
 
 For the head seed with tag ``s``, in this order:
 
-1. If a seed has been accepted or dropped since the last reset or flush and
-   ``s`` is older than that seed's tag, the seed is out of order. It is dropped
-   and counted (``seeds_dropped``).
+1. If a seed has been accepted since the last reset or flush and ``s`` is
+   older than the last accepted seed's tag, the seed is out of order. It is
+   dropped and counted (``seeds_dropped``). A dropped seed does not move the
+   last tag, so one stray seed far ahead cannot make the seeds after it look
+   out of order.
 2. If ``last_closed`` is valid and ``(s - last_closed) mod 64`` is 3 to 31, the
    seed is more than two bunches ahead of the hits. It is dropped and counted.
 3. If a closed bank has tag ``s``, the seed is accepted and bound to that bank.
@@ -753,6 +755,87 @@ rate as information.
 ``MAC_COLUMNS`` is set after the first synthesis, within 4 to 8, to the count
 that comes nearest 32,000 placed cells.
 
+Size at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full design (Yosys with the area script, slow
+corner) gave the counts below, without the mapper's buffers, which the flow
+removes at the floorplan.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - MAC_COLUMNS
+     - Cells
+     - Flops
+     - Cell area after scan (mm^2)
+   * - 4
+     - 83,400
+     - 12,900
+     - 1.56
+   * - 6
+     - 89,500
+     - 13,400
+     - 1.59
+
+Even at four columns the block is far above 32,000 cells, so the planned size
+is corrected to about 83,000 cells, and no function is cut. The counts differ
+from the plan's estimate in three places. The contexts hold 47 words each
+(6,016 flops where the plan counted 4,800). The selector's two lanes compute
+the chi-square with six multipliers each at one candidate per cycle. The hit
+buffer keeps 2,048 occupancy counter bits with their update and read logic.
+``MAC_COLUMNS`` is 4, the count nearest 32,000 cells, which also gives the best
+interval times column count.
+
+Floorplan
+---------
+
+The outline is drawn from the first synthesis at four columns. The standard
+cells after scan replacement and the macros take 2.25 mm^2 at the floorplan,
+so a 54% start needs 4.17 mm^2 of core. The core is 2,496.00 um wide and
+1,670.76 um high (442 rows), an aspect of 1.49, which keeps the band between
+the SRAM strips low so that each lane stays near both banks of its layers.
+Width and height are whole sites and rows.
+
+* North strip: bank 0 of layers 0 to 3, west to east, R0 with the pins facing
+  south, top edges on the core's north edge, 20 um apart. The strip is
+  1,727 um long.
+* South strip: bank 1 under its partners, MX with the pins facing north, bottom
+  edges on the core's south edge.
+* The strips start at the west edge and leave an opening of 769 um at the east
+  end of each edge. The seed pins stand in the north opening, the register-port
+  and test pins in the south opening, the hit pins at the centre of the west
+  edge, and the ROI, ``clk`` and ``rst_n`` pins on the east edge below the
+  geometry RAM.
+* The geometry RAM sits against the east edge in the upper half of the band,
+  R0 with its pins facing south.
+
+Each 512x32 macro has 188 Metal2 pins along 410 um of its pin edge, at most 33
+in any 50 um. A channel of four rows (15.12 um, 36 Metal3 tracks) is kept free
+of rows along each strip's pin edge and under the geometry RAM, so every pin can
+turn out on its own track before it meets a cell. The read-data flops are placed
+on the first rows outside it. The gaps between macros in a strip hold no rows.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 followpins, 0.44 um, on every row.
+* TopMetal1 straps, 6.0 um wide at a 75.6 um pitch, VDD and VSS 37.8 um apart,
+  upright across the block. They are the block's power pins.
+* Metal5 straps, 2.2 um wide at 75.6 um, horizontal, at row middles so that
+  they never overlap a Metal1 rail. They take about 7% of the Metal5 tracks.
+* Over each SRAM, Metal5 straps at an 18.9 um pitch cross the macro's Metal4
+  supply pins. ``VDDARRAY!`` joins VDD.
+* Nothing is drawn on TopMetal2.
+
+The rails reach TopMetal1 through via stacks two cuts wide, which keeps
+Metal2 to Metal4 open under the wide straps. At an assumed 100 mW, which is an
+upper bound and not a measurement, the drop of a rail between two straps is
+about 0.02 mV and that of a TopMetal1 strap fed every 200 um under 0.03 mV,
+far below 3%. The pitch is therefore set by reaching the SRAMs and by the
+routing cost, and the measured drop comes from sign-off at the workload's power
+with the chip's feed points.
+
 Clocks, test and power
 ----------------------
 
@@ -798,7 +881,8 @@ the sender unless marked. ``ctx`` is a 3-bit context number.
      - the head seed leaves this cycle (accepted into a context or dropped)
    * - ``load_valid``, ``load_ready``
      - seed stage and engine
-     - ``load_ready`` (combinational) is high when a context is free
+     - ``load_ready`` (combinational) is high when the context in the load slot
+       (the one whose write-back cycle it is) is free
    * - ``load_state[3:0][15:0]``, ``load_eta[4:0]``, ``load_tag[5:0]``,
        ``load_bank``, ``load_no_bank``
      - seed stage to engine

@@ -437,10 +437,10 @@ class Block:
         if verdict == "wait":
             return False
         self.seed_queue.popleft()
-        self.last_seed = seed["tag"]
         if verdict == "drop":
             self.counters.count("seeds_dropped")
             return True
+        self.last_seed = seed["tag"]
         self.counters.count("seeds_accepted")
         rois = self.track(seed, verdict)
         self.output.extend(rois)

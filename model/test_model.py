@@ -383,8 +383,9 @@ def test_seed_drops():
     block.run([hit(10), hit(11)])
     rois, counters = block.run([seed(10), seed(14), seed(9)])
     assert counters["seeds_dropped"] == 2 and counters["seeds_accepted"] == 1 and len(rois) == 4
+    # A dropped seed does not move the last tag, so seed 12 is in order and waits for its bunch
     block.run([seed(30), seed(12)])
-    assert block.read_reg(kf_model.COUNTER_BASE + 4) == 4
+    assert block.read_reg(kf_model.COUNTER_BASE + 4) == 3 and len(block.seed_queue) == 1
 
 
 def test_hits_wait_for_bank_release():
