@@ -21,9 +21,11 @@ names a test or run that does not exist yet.
      - The plan counted 6,500 flops, but its own storage needs about 8,500, so
        a 1.9 x 1.3 mm core runs over 54% or breaks 1.6:1.
      - serious
-     - Flops counted from the storage list. The outline is drawn from the first
-       synthesis's real count.
-     - First-synthesis record in ``runs/``, floorplan check script.
+     - The outline is drawn from the real count. The first synthesis found
+       13,400 flops and 89,500 cells, and the specification's planned size was
+       corrected.
+     - Runs ``place_1`` to ``place_3`` in ``runs/``, floorplan check script
+       (utilization and aspect).
    * - DR-2
      - The geometry RAM at mid-height of the west edge covered the hit pins,
        and its Metal1 to Metal4 obstruction left no way in.

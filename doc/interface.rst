@@ -254,7 +254,8 @@ Where requests meet
   value of its own cycle, so a seed in flight can see both. Software writes
   constants with ``enable`` at 0 and ``busy`` clear.
 * ``flush`` while contexts are busy or seeds are held: it waits, with
-  ``flush_pending`` set, and acts in the first cycle in which none are.
+  ``flush_pending`` set, and acts one cycle after the first cycle in which none
+  are.
 * ``clear_counters`` in the cycle of a counted event: the counter reads 0
   afterwards, and the event is lost.
 * Hits and seeds of the same bunch: a seed is never bound to a bunch before it

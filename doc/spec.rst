@@ -779,7 +779,9 @@ removes at the floorplan.
      - 1.59
 
 Even at four columns the block is far above 32,000 cells, so the planned size
-is corrected to about 83,000 cells, and no function is cut. The counts differ
+is corrected, and no function is cut. The pipeline stages that placed timing
+called for then brought the four-column design to 89,600 cells and 13,900 flops
+(1.67 mm^2 of cells after scan), which is the planned size from here on. The counts differ
 from the plan's estimate in three places. The contexts hold 47 words each
 (6,016 flops where the plan counted 4,800). The selector's two lanes compute
 the chi-square with six multipliers each at one candidate per cycle. The hit
@@ -790,19 +792,19 @@ interval times column count.
 Floorplan
 ---------
 
-The outline is drawn from the first synthesis at four columns. The standard
-cells after scan replacement and the macros take 2.25 mm^2 at the floorplan,
-so a 54% start needs 4.17 mm^2 of core. The core is 2,496.00 um wide and
-1,670.76 um high (442 rows), an aspect of 1.49, which keeps the band between
-the SRAM strips low so that each lane stays near both banks of its layers.
-Width and height are whole sites and rows.
+The outline is drawn from the four-column design after its timing stages. The
+standard cells after scan replacement and the macros take 2.36 mm^2 at the
+floorplan, so a 54% start needs 4.37 mm^2 of core. The core is 2,558.40 um wide
+and 1,708.56 um high (452 rows), an aspect of 1.50, which keeps the band
+between the SRAM strips low so that each lane stays near both banks of its
+layers. Width and height are whole sites and rows.
 
 * North strip: bank 0 of layers 0 to 3, west to east, R0 with the pins facing
   south, top edges on the core's north edge, 20 um apart. The strip is
   1,727 um long.
 * South strip: bank 1 under its partners, MX with the pins facing north, bottom
   edges on the core's south edge.
-* The strips start at the west edge and leave an opening of 769 um at the east
+* The strips start at the west edge and leave an opening of 831 um at the east
   end of each edge. The seed pins stand in the north opening, the register-port
   and test pins in the south opening, the hit pins at the centre of the west
   edge, and the ROI, ``clk`` and ``rst_n`` pins on the east edge below the
@@ -878,18 +880,20 @@ the sender unless marked. ``ctx`` is a 3-bit context number.
      - wait, accept with bank, accept with no bank, or drop
    * - ``head_take``
      - seed stage to hit buffer (combinational)
-     - the head seed leaves this cycle (accepted into a context or dropped)
+     - the head seed leaves this cycle (into the load register, or dropped)
    * - ``load_valid``, ``load_ready``
      - seed stage and engine
-     - ``load_ready`` (combinational) is high when the context in the load slot
-       (the one whose write-back cycle it is) is free
+     - ``load_ready`` is registered and high when the write slot of the next
+       cycle belongs to a free context. In that cycle the seed stage takes the
+       head into its load register, and in the next the engine writes the
+       context of that cycle's write slot
    * - ``load_state[3:0][15:0]``, ``load_eta[4:0]``, ``load_tag[5:0]``,
        ``load_bank``, ``load_no_bank``
      - seed stage to engine
      - the seed's initial state and binding
    * - ``ctx_busy[7:0]``, ``ctx_bank[7:0]``, ``ctx_no_bank[7:0]``
-     - engine to hit buffer
-     - which banks contexts hold
+     - engine to hit buffer (combinational from registers)
+     - which banks contexts hold, counting a seed in the load register
 
 .. list-table:: Engine, ROI generator and selector
    :header-rows: 1

@@ -58,8 +58,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 
 # FLOORPLAN
 # Core width and margin must be multiples of the 0.48 um site, and height and margin of the 3.78 um row.
-export CORE_WIDTH ?= 2496.00
-export CORE_HEIGHT ?= 1670.76
+export CORE_WIDTH ?= 2558.40
+export CORE_HEIGHT ?= 1708.56
 export CORE_MARGIN_X = 9.60
 export CORE_MARGIN_Y = 11.34
 export DIE_AREA := $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')
@@ -101,3 +101,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

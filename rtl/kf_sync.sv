@@ -1,0 +1,26 @@
+// Two-flop synchronizer for level signals entering a clock domain.
+module kf_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] level_in,
+  output logic [WIDTH-1:0] level_out
+);
+
+  logic [WIDTH-1:0] first_stage;  // may go metastable
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= '0;
+      second_stage <= '0;
+    end else begin
+      first_stage <= level_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign level_out = second_stage;
+
+endmodule

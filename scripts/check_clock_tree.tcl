@@ -1,0 +1,120 @@
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set corner_libs [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+# The SRAM early skew is the specification's only limit here, at the slow corner.
+set sram_limit [dict create slow 1.0 fast -]
+
+proc fail {name reason} {
+  puts "CHECK $name - - FAIL ($reason)"
+  exit 1
+}
+
+set check "sram_early_skew_${corner}_ns"
+if {![dict exists $corner_libs $corner]} {
+  fail $check "CHECK_CORNER is $corner, not slow or fast"
+}
+if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
+  fail $check "no database: set CHECK_ODB to a readable .odb"
+}
+set project [file normalize [file join [file dirname [info script]] ..]]
+
+# LIBRARIES AND DATABASE
+lassign [dict get $corner_libs $corner] cell_lib sram_corner
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_lib.lib
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+read_db $::env(CHECK_ODB)
+
+# CONSTRAINTS
+# The functional mode holds the test pins low, as in sign-off.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# An extracted SPEF is used where one is given. Otherwise wires are estimated from placement, and the figures are estimates.
+set spef_variable CHECK_SPEF_[string toupper $corner]
+if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
+  if {![file readable $::env($spef_variable)]} {
+    fail $check "$spef_variable names $::env($spef_variable), which cannot be read"
+  }
+  read_spef $::env($spef_variable)
+  set parasitics "extracted"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+report_wns > /dev/null
+
+# CLOCK PINS
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+if {[llength $sram_pins] != 9} {
+  fail $check "found [llength $sram_pins] SRAM clock pins, where the design has nine"
+}
+
+proc arrival {pin min_max} {
+  set value [get_property $pin arrival_${min_max}_rise]
+  if {$value eq "" || ![string is double $value]} {
+    fail $::check "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc summary {pins} {
+  set values [lmap pin $pins { arrival $pin max }]
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+}
+
+# LATENCY AND SKEW
+foreach clock {clk reg_clk} {
+  set register_pins [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]]
+  set register_pins [lmap pin $register_pins { expr {[lsearch -exact $sram_pins $pin] >= 0 ? [continue] : $pin} }]
+  if {[llength $register_pins] == 0} {
+    fail $check "no register is clocked by $clock"
+  }
+  lassign [summary $register_pins] low mean high
+  puts [format "  %s %s registers: %d clock pins, latency min %.3f mean %.3f max %.3f ns" \
+    $corner $clock [llength $register_pins] $low $mean $high]
+  puts [format "CHECK clock_insertion_%s_%s_ns %.3f - PASS" $clock $corner $high]
+  puts [format "CHECK clock_skew_%s_%s_ns %.3f - PASS" $clock $corner [expr {$high - $low}]]
+}
+lassign [summary $sram_pins] low mean high
+puts [format "  %s SRAM clock pins: latency min %.3f mean %.3f max %.3f ns" $corner $low $mean $high]
+
+# SRAM EARLY SKEW
+# For each SRAM, the earliest clock arrival among the registers that drive its inputs, less the SRAM's latest clock
+# arrival. Both carry the derates, and no common-path credit is taken, so the figure errs low.
+set worst ""
+foreach pin $sram_pins {
+  set inst [get_cells -of_objects $pin]
+  set inputs [get_pins -of_objects $inst -filter "direction == input && name != A_CLK"]
+  set drivers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend drivers $start
+    }
+  }
+  if {[llength $drivers] == 0} {
+    fail $check "no register drives [get_full_name $inst]"
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap driver $drivers { arrival $driver min }]]
+  set skew [expr {$earliest - [arrival $pin max]}]
+  puts [format "  %s %s: %d driving registers, early by %.3f ns" $corner [get_full_name $inst] [llength $drivers] $skew]
+  if {$worst eq "" || $skew < $worst} {
+    set worst $skew
+  }
+}
+
+set limit [dict get $sram_limit $corner]
+set pass [expr {$limit eq "-" || $worst >= $limit}]
+puts [format "CHECK %s %.3f %s %s (parasitics %s)" $check $worst $limit [expr {$pass ? "PASS" : "FAIL"}] $parasitics]
+exit [expr {$pass ? 0 : 1}]

@@ -1,0 +1,61 @@
+include = "signoff/drawknife_kf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/drawknife_kf/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/drawknife_kf/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/drawknife_kf/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement; functional mode holds the test pins low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the flops take the reset straight from the pin, so that scan controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.*request_level*", "u_reg_port.*acknowledge_level*"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.*hold_*", "u_reg_port.*read_data*"]
+reason = "address, write flag and data held in reg_clk registers and taken by the core behind its synchronized request; core read data held until reg_clk loads it after the synchronized acknowledge"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
