@@ -5,7 +5,7 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drawknife_kf/base
 
