@@ -1,0 +1,46 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes was run once on an input made wrong on
+purpose, and failed. The bad inputs come from ``tests/faults/`` or were made by
+hand in a scratch copy, as the table says. None of these runs is repeated in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/check_floorplan.tcl``
+     - a scratch copy of the placed database with one hit-buffer macro turned
+       to R180
+     - ``FAIL layer 2 bank 0 at (882.88, 1218.60) R180, pins north``, exit 1.
+       The same check also found 1,890 unconnected supply pins on cells added
+       after the power grid, a real fault that ``flow/supplies.tcl`` now mends.
+   * - ``scripts/check_reset_x.py``
+     - ``tests/faults/lost_reset.sh`` drops the reset value of ``roi_valid``
+     - 1128 of 1128 samples unknown, FAIL
+   * - ``scripts/check_scan_shift.py``
+     - ``tests/faults/scan_faults.py``: a tied scan input, and a tied scan
+       enable
+     - the chain trace and the simulation fail on the first, the simulation
+       alone on the second
+   * - ``scripts/check_hold_buffers.tcl``
+     - ``tests/faults/odb_faults.tcl`` adds about 20,000 buffers named
+       ``hold*``
+     - 9.09% against 8%, FAIL
+   * - ``scripts/check_banned_cells.tcl``
+     - ``tests/faults/odb_faults.tcl`` adds one ``sg13g2_dlygate4sd3_1``
+     - 1 against 0, FAIL
+   * - ``scripts/check_clock_tree.tcl``
+     - a placed database before the clock tree
+     - SRAM early skew -10.49 ns against 1.0 ns, FAIL. An unreadable SPEF also
+       fails.
+   * - ``scripts/check_tm2_spacing.py``
+     - ``tests/faults/tm2_lines.py``: two 10 um TopMetal2 straps 3 um apart
+       over 200 um
+     - FAIL (the same straps 6 um apart, and a 40 um run, pass)
+   * - ``scripts/check_idle_power.py``
+     - two idle-like windows on a placed database
+     - 98.38% against 15%, FAIL. It has not yet run end to end on a routed
+       database.
