@@ -50,3 +50,13 @@ completeness. Area is the standard-cell and macro area at the floorplan.
      - not run
      - 2.36
      - ``place_3.rst``
+   * - route_1
+     - this landing
+     - detailed route, not converged
+     - +0.004 (flow, global route)
+     - not judged
+     - 4,464 hold buffers
+     - 0
+     - 5,222 router markers after 3 passes
+     - 2.36 before the tree
+     - ``route_1.rst``
