@@ -30,7 +30,40 @@ Global route, no overflow on any layer::
 
 Setup repair on the global-route parasitics ended at +0.004 ns (the flow's own
 estimate, not sign-off), after 223 more hold buffers. Detailed routing went from
-29,156 markers after its first pass to 6,439 and then 5,222.
+29,156 markers after its first pass to 0 in 32 minutes, and two rounds of
+antenna repair and rerouting also ended at 0.
+
+Sign-off timing on the routed database
+--------------------------------------
+
+``signoff run --only timing`` (parasitics extracted by sign-off, every mode and
+corner, 8 minutes)::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 12 pins over; worst u_hit_buffer.g_layer[2].g_bank[0].u_sram.u_macro/A_ADDR[5] 0.8363 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst _247316_/Y 339.5 fF (at most 300)
+    PASS  corners      12 of 12 items passed
+    FAIL  slack        32 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.8203 ns, u_update_engine.turn[1]$_DFF_PN0_/Q to u_hit_buffer.bank_state[3]$_DFF_PN0_/D; 4 of 28634 endpoints miss, by 1.441 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.084302 ns, u_hit_selector.g_lane[1].u_lane.rd_addr[6]$_DFF_P_/Q to u_hit_buffer.g_layer[3].g_bank[1].u_sram.u_macro/A_ADDR[6]; 27 of 28615 endpoints miss
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/slow_1p08V_125C/clk: 0.50741 ns (at most 0.5); 38 of 507 port registers over
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+
+* Setup: four endpoints, all from the engine's turn counter through the
+  combinational ``ctx_busy`` into the hit buffer's bank state. The
+  specification wants that signal registered at the sender, and the RTL does
+  not yet do it.
+* Hold: 27 SRAM address and data pins at the fast corner, up to -0.084 ns, and
+  one occupancy-counter scan path at slow (-0.028 ns). The early SRAM clocks
+  are the planned cure.
+* Slew and capacitance: long nets into the SRAM address pins of
+  ``g_layer[2].g_bank[0]`` and one overloaded driver.
+* Port skew: 38 of 507 port registers lie 0.5 ns from the mean arrival, 7 ps
+  over the limit.
 
 Diagnosis
 ---------
@@ -46,6 +79,6 @@ which also gives the read paths that time back.
 Not checked
 -----------
 
-No sign-off timing, DRC, LVS, IR or power has run on this layout. The hold
-buffer share, clock skew and insertion delay were not measured. Detailed
-routing had not converged when this record was written.
+Only the timing group of sign-off ran. DRC, LVS, IR, power, gate-level
+simulation, equivalence and the project's own checks have not run on this
+layout, and no GDS was streamed from it before the landing.

@@ -52,11 +52,11 @@ completeness. Area is the standard-cell and macro area at the floorplan.
      - ``place_3.rst``
    * - route_1
      - this landing
-     - detailed route, not converged
-     - +0.004 (flow, global route)
-     - not judged
-     - 4,464 hold buffers
+     - detailed route, sign-off timing
+     - -0.820
+     - -1.441
+     - -0.084 (fast), 4,464 hold buffers
      - 0
-     - 5,222 router markers after 3 passes
+     - 0 router markers
      - 2.36 before the tree
      - ``route_1.rst``

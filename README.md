@@ -10,9 +10,9 @@ IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 25
 Placement density of run `place_3`: the hit-buffer strips along the north and south edges, the geometry
 RAM on the east edge, and the standard cells between them.
 
-**The design is not signed off.** It has been placed, and taken once through the stock clock tree and global
-route with no overflow (run `route_1`), but not routed to a clean database, and no whole `signoff run` has
-been made.
+**The design is not signed off.** It has been taken once through the stock clock tree and routing to zero
+router markers (run `route_1`), and sign-off timing has run on that layout. No whole `signoff run` has been
+made.
 
 ## Targets and results
 
@@ -21,9 +21,10 @@ clocks and the placement's wire estimate, so it is a guide and not a sign-off fi
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, `func`, slow corner | slack >= 0 | +0.207 ns (placed, ideal clocks) | `place_3`, `scripts/report_placed_timing.tcl` |
+| Setup, `func`, slow corner | slack >= 0 | -0.820 ns, 4 endpoints (routed, sign-off timing); +0.207 ns placed | `route_1`; `place_3` |
 | Setup, `shift`, slow corner | slack >= 0 | +3.855 ns (placed, ideal clocks) | `place_3` |
-| Hold, both modes, both corners | slack >= 0 | not measured by sign-off. The stock tree left SRAM inputs at -1.04 ns before repair and took 4,464 hold buffers | `route_1` |
+| Hold, both modes, both corners | slack >= 0 | -0.084 ns at fast, 27 SRAM pins; -0.028 ns at slow (routed, sign-off timing, stock tree with 4,464 hold buffers) | `route_1` |
+| Slew, capacitance, port skew | kit and specification limits | 12 SRAM address pins over slew, 3 pins over capacitance, port skew 0.507 ns against 0.5 | `route_1` |
 | Utilization at the floorplan | 54% | 54.0% | `place_3`, floorplan check |
 | Core outline and aspect | at most 1.6:1 | 2,558.40 x 1,708.56 um, 1.50 | `place_3`, floorplan check |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
