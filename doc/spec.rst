@@ -505,7 +505,7 @@ a result is written before the same context's next turn. From the cycle in
 which a found residual is written into a context to the cycle in which the last
 state update is written and the select flips, at most 36 cycles pass. The
 covariance set that the flip selects is written by then. The engine asserts
-this bound (an SVA property in ``kf_update_engine``) on every update, and the
+this bound (an assertion in ``kf_update_engine``) on every update, and the
 testbench runs fail on it. The table puts ``search`` two turns before the last
 covariance turn, so the last state write is 47 cycles and the flip 48 cycles
 after the search turn. A found result must therefore reach the context at least
