@@ -892,8 +892,10 @@ the sender unless marked. ``ctx`` is a 3-bit context number.
      - seed stage to engine
      - the seed's initial state and binding
    * - ``ctx_busy[7:0]``, ``ctx_bank[7:0]``, ``ctx_no_bank[7:0]``
-     - engine to hit buffer (combinational from registers)
-     - which banks contexts hold, counting a seed in the load register
+     - engine to hit buffer (registers)
+     - which banks contexts hold; a seed in the load register is not counted
+       here, since ``load_valid`` and ``load_tag`` show it to the hit buffer,
+       which treats it as a seed of the stage
 
 .. list-table:: Engine, ROI generator and selector
    :header-rows: 1

@@ -17,6 +17,8 @@ module kf_hit_buffer (
   input  logic [5:0]       head_tag,
   input  logic [2:0]       stage_tags_valid,
   input  logic [2:0][5:0]  stage_tags,
+  input  logic             load_valid,     // a seed in the load register, on its way to a context
+  input  logic [5:0]       load_tag,
   output logic [1:0]       head_verdict,
   output logic             head_bank,
   input  logic             head_take,
@@ -451,23 +453,26 @@ module kf_hit_buffer (
           in_stage = 1'b1;
         end
       end
+      if (load_valid && (load_tag == bank_tag[bank])) begin
+        in_stage = 1'b1;
+      end
       release_bank[bank] = closed[bank] && !bound && !in_stage
                          && head_valid && later(head_tag, bank_tag[bank]);
     end
   end
 
   // FLUSH
-  // The context holdings come through the engine's turn decode, so they are
-  // registered before they meet the hit rules. A context only becomes busy by a
-  // load, and a load needs a seed in the stage in the cycle before, so a quiet
-  // cycle followed by an empty stage means that no context is busy now either.
+  // The quiet flag is registered to keep the flush off the bank rules' paths. A
+  // context only becomes busy by a load from the load register, and that register
+  // only fills from a seed in the stage in the cycle before, so a quiet cycle
+  // followed by an empty stage means that no context is busy and no seed is loading.
   logic quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= (ctx_busy == 8'd0) & (stage_tags_valid == 3'd0);
+      quiet <= (ctx_busy == 8'd0) & (stage_tags_valid == 3'd0) & ~load_valid;
     end
   end
 

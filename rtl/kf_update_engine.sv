@@ -222,16 +222,12 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
 
   assign load_write = load_valid;
 
-  // A seed in the load register is already shown as bound, so that its bank is not
-  // released and a flush does not act while it is in flight.
-  for (genvar c = 0; c < 8; c++) begin : g_holding
-    logic loading;
-
-    assign loading = load_valid & write_onehot[c];
-    assign ctx_busy[c] = busy[c] | loading;
-    assign ctx_bank[c] = loading ? load_bank : bank[c];
-    assign ctx_no_bank[c] = loading ? load_no_bank : no_bank[c];
-  end
+  // The holdings go to the hit buffer straight from the context registers. A seed in
+  // the load register is not among them: the hit buffer sees it through load_valid
+  // and load_tag from the seed stage, so no turn decode lies ahead of its bank rules.
+  assign ctx_busy = busy;
+  assign ctx_bank = bank;
+  assign ctx_no_bank = no_bank;
 
   // ROW FETCH
   logic [MAC_COLUMNS-1:0] rom_op_valid;

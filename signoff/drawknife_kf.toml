@@ -2,10 +2,14 @@ include = "signoff/drawknife_kf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder; a run on a kept layout passes -D results=FOLDER.
+[vars]
+results = "build/flow/results/ihp-sg13g2/drawknife_kf/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/drawknife_kf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/drawknife_kf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/drawknife_kf/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -59,3 +63,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, and the interface ignores bits 1:0"
