@@ -93,7 +93,16 @@ export SCAN_CHAINS_CLK = 8
 export SCAN_CHAINS_REG_CLK = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
+# REPAIR MARGINS
+# Extracted wires load the SRAM address and read-data pins more than the placement and global-route estimates, so
+# slew and capacitance are repaired with margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
+
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SRAM_CLOCK_REPEAT_DISTANCE = 600
+export SRAM_CLOCK_COLUMN_WIDTH = 100
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

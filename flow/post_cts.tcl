@@ -1,11 +1,16 @@
+# EARLY SRAM CLOCK BRANCH
+source $::env(FLOW_DIR)/sram_clock.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean clock arrival, which exists only once the tree is built, so the SDC is read again
 # before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_report.tcl
 
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_DIR)/clock_report.tcl
