@@ -13,7 +13,8 @@ module kf_inversion (
   output logic [2:0] done_ctx,
   output logic [15:0] invy,
   output logic [4:0] exponent,
-  output logic det_fail
+  output logic det_fail,
+  output logic pipeline_busy
 );
 
   // STAGE VALIDS AND CONTEXT
@@ -27,6 +28,8 @@ module kf_inversion (
       stage_valid <= {stage_valid[5:0], start};
     end
   end
+
+  assign pipeline_busy = stage_valid != 7'd0;
 
   // STAGE CLOCK GATES
   logic [6:0] stage_clk;

@@ -18,7 +18,8 @@ module kf_mac_column (
   output logic [5:0] result_dst,
   output logic [15:0] result_data,
   output logic result_saturated,
-  output logic result_floored
+  output logic result_floored,
+  output logic pipeline_busy
 );
 
   // STAGE VALIDS
@@ -39,6 +40,8 @@ module kf_mac_column (
       result_valid <= shifted_valid;
     end
   end
+
+  assign pipeline_busy = operand_valid | product_valid | shifted_valid | result_valid;
 
   // STAGE CLOCK GATES
   logic operand_clk;

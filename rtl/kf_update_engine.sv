@@ -202,6 +202,33 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   logic [7:0] no_bank;
   logic [7:0][4:0] eta;
 
+  // UNIT CLOCK GATE
+  // The engine has work while a context is busy or loading, and until the columns,
+  // the inversion unit and the geometry fetch have written their last results. The
+  // busy flag sees that one cycle ahead, and a load joins the enable directly. Apart
+  // from the turn counter, this flag and the checks below, every register of the engine
+  // runs on the unit clock. A search result lands only in a busy context, which the
+  // checks below assert.
+  logic unit_busy;
+  logic unit_clk;
+  logic in_flight;
+
+  // The flag resets high, so load_ready rises in the first cycle after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b1;
+    end else begin
+      unit_busy <= (busy != 8'd0) | load_valid | in_flight;
+    end
+  end
+
+  kf_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | load_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // A context is loaded only in the cycle in which the columns write back for it. Any
   // result still landing from its last step then arrives in that same cycle and loses
   // to the load, so one shared write bus per word serves both.
@@ -212,7 +239,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   // its registered load lands in that slot. The slot's busy flag cannot change between.
   assign load_slot_next = turn_next - 3'(COLUMN_LATENCY - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_ready <= 1'b0;
     end else begin
@@ -254,14 +281,14 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
 
   // The row's pc is picked two cycles ahead, so the table decodes from a register. No
   // write to that pc falls in between, because loads land COLUMN_LATENCY cycles after the
-  // turn and issues only in the turn itself.
+  // turn and issues only in the turn itself. An idle context's pc reads as zero.
   logic [5:0] fetch_pc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pc <= 6'd0;
     end else begin
-      fetch_pc <= pc[turn + 3'd2];
+      fetch_pc <= pc[turn + 3'd2] & {6{busy[turn + 3'd2]}};
     end
   end
 
@@ -314,7 +341,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
 
   // The row is fetched only for a busy context, so the register rests while the engine is idle.
   kf_clock_gate u_row_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (busy[turn_next]),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
@@ -379,29 +406,33 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
 
   // Busy, select and layer of a context change only in its own turn or its write slot,
   // so they are copied a cycle ahead. Found, result and det_fail can arrive in any cycle.
+  // The copies of an idle context read as zero, so they rest while the engine is idle.
   logic [3:0] meas_p_select;
   logic [3:0] meas_z_select;
+  logic next_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign next_busy = busy[turn_next];
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_busy <= 1'b0;
       cur_select <= 1'b0;
       cur_layer <= 2'd0;
     end else begin
-      cur_busy <= busy[turn_next];
-      cur_select <= cov_select[turn_next];
-      cur_layer <= layer[turn_next];
+      cur_busy <= next_busy;
+      cur_select <= cov_select[turn_next] & next_busy;
+      cur_layer <= layer[turn_next] & {2{next_busy}};
     end
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_p_select <= 4'd0;
       meas_z_select <= 4'd0;
     end else begin
-      meas_p_select <= 4'd1 << layer[turn_next];
-      meas_z_select <= 4'd1 << layer[turn_next];
+      meas_p_select <= (4'd1 << layer[turn_next]) & {4{next_busy}};
+      meas_z_select <= (4'd1 << layer[turn_next]) & {4{next_busy}};
     end
   end
 
@@ -425,7 +456,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   assign select_active = (busy != 8'd0) | (plain_select[0] != 8'd0);
 
   kf_clock_gate u_select_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (select_active),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
@@ -579,6 +610,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   logic [MAC_COLUMNS-1:0][15:0] column_data;
   logic [MAC_COLUMNS-1:0] column_saturated;
   logic [MAC_COLUMNS-1:0] column_floored;
+  logic [MAC_COLUMNS-1:0] column_busy;
 
   for (genvar k = 0; k < MAC_COLUMNS; k++) begin : g_column
     // Source c = 1 reads the column's own destination words and c = 2 the current-set
@@ -639,7 +671,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
     end
 
     kf_mac_column u_column (
-      .clk                  (clk),
+      .clk                  (unit_clk),
       .rst_n                (rst_n),
       .scan_en              (scan_en),
       .issue_valid          (op_issue[k]),
@@ -657,7 +689,8 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
       .result_dst           (column_dst[k]),
       .result_data          (column_data[k]),
       .result_saturated     (column_saturated[k]),
-      .result_floored       (column_floored[k])
+      .result_floored       (column_floored[k]),
+      .pipeline_busy        (column_busy[k])
     );
   end
 
@@ -667,36 +700,43 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   logic [15:0] inversion_invy;
   logic [4:0] inversion_exponent;
   logic inversion_fail;
+  logic inversion_busy;
 
   kf_inversion u_inversion (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .start      (invert_fire),
-    .start_ctx  (turn),
-    .s00        (view[WORD_S00]),
-    .s01        (view[WORD_C_PZ]),
-    .s11        (view[WORD_S11]),
-    .det_floor  (det_floor),
-    .done_valid (inversion_done),
-    .done_ctx   (inversion_ctx),
-    .invy       (inversion_invy),
-    .exponent   (inversion_exponent),
-    .det_fail   (inversion_fail)
+    .clk           (unit_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (invert_fire),
+    .start_ctx     (turn),
+    .s00           (view[WORD_S00]),
+    .s01           (view[WORD_C_PZ]),
+    .s11           (view[WORD_S11]),
+    .det_floor     (det_floor),
+    .done_valid    (inversion_done),
+    .done_ctx      (inversion_ctx),
+    .invy          (inversion_invy),
+    .exponent      (inversion_exponent),
+    .det_fail      (inversion_fail),
+    .pipeline_busy (inversion_busy)
   );
 
   // GEOMETRY FETCH
   // Row 0 fetches word 0 for a fresh context. A fetch0 in any later row serves the next
   // layer's radius step, so it reads the layer below. The read is issued in the cycle
-  // after the turn and its data is written two cycles later.
+  // after the turn and its data is written two cycles later, FETCH_LATENCY cycles after
+  // the turn, so the turn counter gives the context. The word flag is taken only with a
+  // fetch, so the pipeline rests while the engine is idle.
+  localparam int FETCH_LATENCY = 3;
+
   logic [1:0] fetch_layer;
   logic [2:0] fetch_valid;
-  logic [2:0][2:0] fetch_ctx;
   logic [2:0] fetch_word;
+  logic [7:0] fetch_onehot;
 
   assign fetch_layer = (row_fetch0 && (row_pc != 6'd0)) ? cur_layer - 2'd1 : cur_layer;
+  assign fetch_onehot = 8'd1 << (turn - 3'(FETCH_LATENCY));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= '0;
     end else begin
@@ -704,14 +744,14 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_ctx <= {fetch_ctx[1:0], turn};
-    fetch_word <= {fetch_word[1:0], row_fetch1};
+  always_ff @(posedge unit_clk) begin
+    fetch_word <= {fetch_word[1:0], fetch_fire & row_fetch1};
   end
 
   assign geo_rd_en = fetch_valid[0];
+  assign in_flight = (column_busy != '0) | inversion_busy | (fetch_valid != 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       geo_rd_addr <= 8'd0;
     end else if (fetch_fire) begin
@@ -791,9 +831,9 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
       end else if (g == GROUP_RESIDUAL) begin : g_residual
         assign group_enable[g] = result_write[c];
       end else if (g == GROUP_GEOMETRY0) begin : g_geometry0
-        assign group_enable[g] = fetch_valid[2] & ~fetch_word[2] & (fetch_ctx[2] == 3'(c));
+        assign group_enable[g] = fetch_valid[2] & ~fetch_word[2] & fetch_onehot[c];
       end else if (g == GROUP_GEOMETRY1) begin : g_geometry1
-        assign group_enable[g] = fetch_valid[2] & fetch_word[2] & (fetch_ctx[2] == 3'(c));
+        assign group_enable[g] = fetch_valid[2] & fetch_word[2] & fetch_onehot[c];
       end else begin : g_column_word
         localparam int WORD = (g < GROUP_INVY) ? g : g + 1;
         if (is_loaded(WORD)) begin : g_loaded
@@ -804,7 +844,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
       end
 
       kf_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (group_enable[g]),
         .test_enable (scan_en),
         .gated_clk   (group_clk[g])
@@ -840,7 +880,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   end
 
   // CONTEXT CONTROL UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
       pc <= '0;
@@ -895,13 +935,13 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
   logic search_clk;
 
   kf_clock_gate u_search_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (search_fire),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_valid <= 1'b0;
     end else begin
@@ -940,7 +980,7 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_saturations <= 4'd0;
       count_variance_floor <= 4'd0;
@@ -983,6 +1023,12 @@ module kf_update_engine #(parameter int MAC_COLUMNS = 4) (
     if (end_fire && cur_found) begin
       assert (update_cycles <= UPDATE_BOUND)
         else $error("context %0d: update took more than %0d cycles", turn, UPDATE_BOUND);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (result_valid[lane]) begin
+        assert (busy[result_ctx[lane]])
+          else $error("lane %0d: result for idle context %0d", lane, result_ctx[lane]);
+      end
     end
   end
 
