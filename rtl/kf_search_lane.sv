@@ -51,6 +51,7 @@ module kf_search_lane (
     WALK_READ
   } walk_state_t;
 
+  logic unit_clk;
   logic lane_clk;
   logic accept;
 
@@ -185,7 +186,7 @@ module kf_search_lane (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
       walk_on_second <= 1'b0;
@@ -253,7 +254,7 @@ module kf_search_lane (
   logic       token_last_c;
   logic [2:0] token_ctx_c;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       token_read_a <= 1'b0;
@@ -352,7 +353,7 @@ module kf_search_lane (
   assign sum_1 = weighted_00_p + weighted_01_z;
   assign sum_2 = weighted_01_p + weighted_11_z;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_last <= 1'b0;
@@ -410,7 +411,7 @@ module kf_search_lane (
   assign chi = product_p + product_z;
   assign better = stage4_valid & (!best_found | (chi < best_chi));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
       result_valid <= 1'b0;
@@ -438,22 +439,44 @@ module kf_search_lane (
     end
   end
 
-  // CLOCK GATE
+  // CLOCK GATES
+  // The unit gate's busy flag is the lane gate's enable one cycle late, which
+  // covers every register of the lane except on the request's own edge, so the
+  // request joins the unit enable directly.
   logic pipeline_busy;
+  logic lane_enable;
+  logic unit_busy;
 
   assign pipeline_busy = token_busy | stage1_valid | stage1_last
                        | stage2_valid | stage2_last | stage3_valid | stage3_last
                        | stage4_valid | stage4_last;
+  assign lane_enable = req_valid | (walk_state != WALK_IDLE) | pipeline_busy;
+
+  // The flag resets high, so the lane's registers see one edge after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b1;
+    end else begin
+      unit_busy <= lane_enable;
+    end
+  end
+
+  kf_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | req_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   kf_clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (req_valid | (walk_state != WALK_IDLE) | pipeline_busy),
+    .clk         (unit_clk),
+    .enable      (lane_enable),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_search_cut <= 1'b0;
     end else begin
