@@ -218,6 +218,7 @@ module drawknife_kf #(
     .ctx_busy            (ctx_busy),
     .ctx_bank            (ctx_bank),
     .ctx_no_bank         (ctx_no_bank),
+    .lane_idle           (lane_idle),
     .occ_bank            (occ_bank),
     .occ_layer           (occ_layer),
     .occ_bin             (occ_bin),

@@ -29,6 +29,7 @@ module kf_hit_buffer (
   input  logic [7:0]       ctx_no_bank,
 
   // LANE PORTS
+  input  logic [1:0]       lane_idle,
   input  logic [1:0]       occ_bank,
   input  logic [1:0]       occ_layer,        // layer within the lane's pair
   input  logic [1:0][5:0]  occ_bin,
@@ -85,8 +86,9 @@ module kf_hit_buffer (
 
   // PORT REGISTER
   // The port flops take the pins directly and are clocked only while hit_ready
-  // is high. A hit that cannot be placed moves to the wait register, and a hit
-  // that arrives behind it stays in the port register until the wait is over.
+  // is high, from the root clock. A hit that cannot be placed moves to the wait
+  // register, and a hit that arrives behind it stays in the port register until
+  // the wait is over.
   logic        port_clk;
   logic        port_valid;
   logic [39:0] port_data;
@@ -115,10 +117,41 @@ module kf_hit_buffer (
 
   assign port_full = (port_valid & port_open) | port_hold;
 
+  // UNIT CLOCK GATE
+  // The buffer has work while a hit is held or in the occupancy pipeline, a bank
+  // fills, a seed is in the seed stage, a flush is requested or pending, or a lane
+  // is busy, because the read flags beside each SRAM follow the lanes' reads. The
+  // busy flag sees these one cycle ahead. A hit at the port comes straight from
+  // the pins and a flush request from the register port, so both also join the
+  // enable directly. The hit SRAMs keep their own gates on the root clock.
+  logic unit_busy;
+  logic unit_clk;
+  logic hit_present;
+  logic accept_valid;
+  logic count_valid;
+  logic any_filling;
+
+  // The flag resets high, so the buffer's registers see one edge after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b1;
+    end else begin
+      unit_busy <= hit_present | accept_valid | count_valid | any_filling
+                 | (stage_tags_valid != 3'd0) | flush_request | flush_pending
+                 | !lane_idle[0] | !lane_idle[1];
+    end
+  end
+
+  kf_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | port_valid | flush_request | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // CURRENT HIT
   logic        wait_valid;
   logic [39:0] wait_data;
-  logic        hit_present;
   logic [39:0] hit_word;
   logic [1:0]  hit_layer;
   logic [5:0]  hit_tag;
@@ -137,7 +170,6 @@ module kf_hit_buffer (
   logic [1:0] closed;
   logic [1:0] free;
   logic [1:0] filling_match;
-  logic       any_filling;
   logic       filling_bank;
   logic       hit_late;
   logic       new_bunch;
@@ -175,22 +207,30 @@ module kf_hit_buffer (
 
   assign wait_load = !wait_valid & hit_stall;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
       port_hold <= 1'b0;
-      port_open <= 1'b0;
-      hit_ready <= 1'b0;
     end else begin
       wait_valid <= hit_stall;
       port_hold <= wait_valid & port_full;
+    end
+  end
+
+  // The ready follows enable, which changes without work in this unit, so it and
+  // its copy stay on the root clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+      hit_ready <= 1'b0;
+    end else begin
       port_open <= hit_ready;
       hit_ready <= enable & !hit_stall;
     end
   end
 
   kf_clock_gate u_wait_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (wait_load),
     .test_enable (scan_en),
     .gated_clk   (wait_clk)
@@ -205,7 +245,6 @@ module kf_hit_buffer (
   // the count back one cycle later. The hit just ahead may still be writing the
   // same bin, or clearing the bank, so its result is forwarded.
   logic                   accept_clk;
-  logic                   accept_valid;
   logic                   accept_bank;
   logic                   accept_new_bunch;
   logic [7:0]             accept_index;
@@ -216,7 +255,7 @@ module kf_hit_buffer (
   logic [1:0][255:0][3:0] occupancy;
 
   kf_clock_gate u_accept_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (accept_clk)
@@ -230,7 +269,6 @@ module kf_hit_buffer (
   end
 
   logic             count_clk;
-  logic             count_valid;
   logic             count_bank;
   logic             count_new_bunch;
   logic [7:0]       count_index;
@@ -249,7 +287,7 @@ module kf_hit_buffer (
   assign accept_same_bin = count_valid & (count_bank == accept_bank) & (count_index == accept_index);
   assign accept_after_clear = count_valid & count_new_bunch & (count_bank == accept_bank);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_valid <= 1'b0;
       count_valid <= 1'b0;
@@ -260,7 +298,7 @@ module kf_hit_buffer (
   end
 
   kf_clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept_valid | count_valid),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
@@ -309,7 +347,7 @@ module kf_hit_buffer (
 
   for (genvar layer = 0; layer < 4; layer++) begin : g_write_enable
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
           write_enable[layer][bank] <= 1'b0;
         end else begin
@@ -323,7 +361,7 @@ module kf_hit_buffer (
     logic write_clk;
 
     kf_clock_gate u_write_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (store & (count_bank == 1'(bank))),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
@@ -347,7 +385,7 @@ module kf_hit_buffer (
     assign clear_bank[bank] = count_bank_select[bank] & count_new_bunch;
 
     kf_clock_gate u_counter_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (count_bank_select[bank]),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
@@ -419,7 +457,7 @@ module kf_hit_buffer (
   assign idle_counting = any_filling | head_waiting;
   assign timeout = idle_counting & !idle_restart & (idle_count == idle_timeout);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= '0;
       head_seen <= 1'b0;
@@ -466,6 +504,7 @@ module kf_hit_buffer (
   // context only becomes busy by a load from the load register, and that register
   // only fills from a seed in the stage in the cycle before, so a quiet cycle
   // followed by an empty stage means that no context is busy and no seed is loading.
+  // The flag follows the other units, so it stays on the root clock.
   logic quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -479,7 +518,7 @@ module kf_hit_buffer (
   assign flush_now = flush_pending & quiet & (stage_tags_valid == 3'd0);
 
   // BANK AND BUNCH UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_state <= {BANK_FREE, BANK_FREE};
       bank_tag <= '0;
@@ -568,7 +607,7 @@ module kf_hit_buffer (
         .read_data   (sram_data[layer][bank])
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
           read_first[layer][bank] <= 1'b0;
           read_second[layer][bank] <= 1'b0;
@@ -588,7 +627,7 @@ module kf_hit_buffer (
   end
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_hits_stored <= 1'b0;
       count_hits_late <= 1'b0;
