@@ -58,6 +58,7 @@ module kf_roi_gen (
   output logic        count_rois_emitted
 );
 
+  logic unit_clk;
   logic roi_clk;
 
   // Request fields carried along the pipeline.
@@ -124,7 +125,7 @@ module kf_roi_gen (
   logic capture_clk;
 
   kf_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (search_valid),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -152,7 +153,7 @@ module kf_roi_gen (
   assign product_z = 11'((16'(n_sigma_z) * 16'(sigma_z)) >> 5);
 
   kf_clock_gate u_half_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid_2),
     .test_enable (scan_en),
     .gated_clk   (half_clk)
@@ -214,7 +215,7 @@ module kf_roi_gen (
   logic request_clk;
 
   kf_clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid_3),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -229,7 +230,7 @@ module kf_roi_gen (
     lane_req_z_hi <= z_hi;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -287,7 +288,7 @@ module kf_roi_gen (
   assign pixel = 10'((32'(multiply_coordinate) * 32'(multiply_scale)) >> 22);
   assign roi_word = {pixel_layer, pixel_tag, row_first, row_last, column_first, pixel};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_busy <= 1'b0;
       pixel_step <= '0;
@@ -355,7 +356,7 @@ module kf_roi_gen (
   assign bypass = refill & (ring_count == 3'd0) & push;
   assign to_ring = push & !bypass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       roi_valid <= 1'b0;
       ring_read <= '0;
@@ -393,7 +394,7 @@ module kf_roi_gen (
   logic [3:0] reserved;
   logic [1:0] spacing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       spacing <= '0;
     end else if (search_valid) begin
@@ -403,7 +404,7 @@ module kf_roi_gen (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
@@ -424,7 +425,7 @@ module kf_roi_gen (
     assign lane_arrival[lane] = search_valid & !search_det_fail & (search_layer[1] == 1'(lane));
     assign lane_free[lane] = !lane_outstanding[lane] & !lane_arrival[lane];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_outstanding[lane] <= 1'b0;
         lane_delivered[lane] <= 1'b0;
@@ -440,16 +441,38 @@ module kf_roi_gen (
     end
   end
 
-  // CLOCK GATE
-  kf_clock_gate u_roi_gate (
+  // CLOCK GATES
+  // The unit has work from a search request until its word has left and its lane
+  // has taken it. The busy flag sees that one cycle ahead, and the request joins
+  // the unit enable directly.
+  logic unit_busy;
+
+  // The flag resets high, so the unit's registers see one edge after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b1;
+    end else begin
+      unit_busy <= search_valid | valid_1 | valid_2 | valid_3 | valid_4 | pixel_busy
+                 | multiply_busy | roi_valid | (spacing != 2'd0) | (lane_outstanding != 2'd0);
+    end
+  end
+
+  kf_clock_gate u_unit_gate (
     .clk         (clk),
+    .enable      (unit_busy | search_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  kf_clock_gate u_roi_gate (
+    .clk         (unit_clk),
     .enable      (search_valid | valid_1 | valid_2 | valid_3 | valid_4 | pixel_busy | multiply_busy | roi_valid),
     .test_enable (scan_en),
     .gated_clk   (roi_clk)
   );
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_rois_emitted <= 1'b0;
     end else begin
