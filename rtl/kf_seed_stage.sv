@@ -39,7 +39,8 @@ module kf_seed_stage (
 
   // PORT REGISTER
   // The port flops take the pins directly and are clocked only while seed_ready
-  // is high, so a word is in the register in the cycle after a transfer.
+  // is high, so a word is in the register in the cycle after a transfer. They
+  // stay on the root clock, because seed_ready is high while the block idles.
   logic        port_clk;
   logic        port_valid;
   logic [63:0] port_data;
@@ -75,6 +76,30 @@ module kf_seed_stage (
 
   assign port_full = port_valid & port_open;
 
+  // UNIT CLOCK GATE
+  // The stage has work while a seed is at the port, in the skid buffer or in the
+  // load register. A seed in the load register was at the head one cycle before,
+  // so the busy flag covers it. A seed at the port comes straight from the pins
+  // and is seen through port_valid.
+  logic unit_busy;
+  logic unit_clk;
+
+  // The flag resets high, so the stage's registers see one edge after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_busy <= 1'b1;
+    end else begin
+      unit_busy <= stage_tags_valid != 3'd0;
+    end
+  end
+
+  kf_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | port_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // SKID BUFFER
   logic [1:0]       entry_valid;
   logic [1:0][63:0] entry_data;
@@ -95,7 +120,7 @@ module kf_seed_stage (
   assign next_data[0] = kept_valid0 ? kept_data0 : port_data;
   assign next_data[1] = kept_valid1 ? entry_data[1] : port_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -104,7 +129,7 @@ module kf_seed_stage (
   end
 
   kf_clock_gate u_buffer_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_full | head_take),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
@@ -154,7 +179,7 @@ module kf_seed_stage (
   logic        load_clk;
   logic [63:0] load_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
@@ -163,7 +188,7 @@ module kf_seed_stage (
   end
 
   kf_clock_gate u_load_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load_fire),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
@@ -184,7 +209,7 @@ module kf_seed_stage (
   assign load_tag = load_word[63:58];
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_seeds_accepted <= 1'b0;
       count_seeds_dropped <= 1'b0;
