@@ -79,8 +79,21 @@ module kf_reg_core #(
     .level_out (request_synced)
   );
 
-  // REQUEST COPY
+  // UNIT CLOCK GATE
+  // The core has work from the synchronized request until its access is done and
+  // the request has fallen. The counters have their own gate on the root clock,
+  // because their events come from the other units.
   access_state_t access_state;
+  logic          unit_clk;
+
+  kf_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (request_synced | (access_state != ACCESS_IDLE) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // REQUEST COPY
   logic          take;
   logic          command_write;
   logic [15:0]   command_address;
@@ -90,7 +103,7 @@ module kf_reg_core #(
 
   assign take = (access_state == ACCESS_IDLE) & request_synced;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take) begin
       command_write <= hold_write;
       command_address <= hold_address;
@@ -110,7 +123,7 @@ module kf_reg_core #(
   assign register_write = (access_state == ACCESS_DECODE) & !ram_select & command_write;
   assign register_read = (access_state == ACCESS_DECODE) & !ram_select & !command_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       acknowledge_level <= 1'b0;
@@ -168,7 +181,7 @@ module kf_reg_core #(
   // Engine reads win, and the register access takes the next free cycle. The
   // RAM has its own copy of the write data, loaded only for RAM accesses, so
   // that its data pins are not on the net that feeds every constant.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if ((access_state == ACCESS_DECODE) && ram_select) begin
       ram_write_data <= command_data;
     end
@@ -185,7 +198,7 @@ module kf_reg_core #(
   // The gates also open in reset, so the reset values load even when the
   // reset is already low at power-up and never shows an edge.
   kf_clock_gate u_constants_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (register_write | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (constants_clk)
@@ -250,7 +263,7 @@ module kf_reg_core #(
   // CONTROL PULSES
   logic clear_counters;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_request <= 1'b0;
       clear_counters <= 1'b0;
@@ -352,7 +365,7 @@ module kf_reg_core #(
 
   // The status bits come from state decodes in other units, so they are
   // sampled with the select before they meet the read multiplexer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (register_read) begin
       read_select <= read_decode;
       status_word <= {12'd0, bank_state[1], bank_state[0], ctx_busy, 6'd0, flush_pending,
@@ -396,7 +409,7 @@ module kf_reg_core #(
   // READ DATA
   // The read-data register has no reset, so a register-port reset cannot
   // change a word that the other side is about to load.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (access_state == ACCESS_READ) begin
       read_data <= register_value;
     end else if (access_state == ACCESS_RAM_SECOND) begin
