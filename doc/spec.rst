@@ -841,13 +841,119 @@ with the chip's feed points.
 Clocks, test and power
 ----------------------
 
-The core clock ``clk`` is 8.51 ns and ``reg_clk`` 25 ns, asynchronous. The
-``clk`` tree has one clock gate near the root for each unit and each SRAM,
-enabled while the unit has work, and gates at the register banks below them
-(each context's words, each column pipeline, each bank's occupancy counters).
-With no seeds or hits, only the root, the gates and the always-running control
-switch. Gates are ``sg13g2_slgcp_1`` behind ``kf_clock_gate``, with the test
-enable on ``scan_en``.
+The core clock ``clk`` is 8.51 ns and ``reg_clk`` 25 ns, asynchronous. Clock
+gates are ``sg13g2_slgcp_1`` behind ``kf_clock_gate``, with the test enable on
+``scan_en``.
+
+Clock gating
+~~~~~~~~~~~~
+
+The ``clk`` tree has two levels of gates. Each unit has one unit gate near the
+root, and the unit's bank gates and its other registers are clocked from it.
+The bank gates open only in a cycle that writes their bank, for example a
+context's word group, a column stage or a bank's occupancy counters. Each SRAM
+wrapper keeps its macro gate and its read-capture gate on the root, and the flow
+moves the macro gates to an early branch of their own.
+
+A unit gate must be open in every cycle in which a register below it can
+change. Most of a unit's work is known a cycle ahead, so the enable is a busy
+flag, loaded on the root clock from the unit's state of the cycle before, ORed
+with the few registered inputs that can start work without notice. Every enable
+also takes the core reset, so that reset values load even when the reset shows
+no edge at power-up. The busy flags reset high, so each unit sees one edge after
+the reset ends, which is the edge that raises ``load_ready``.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+
+   * - Unit
+     - Busy flag, from the cycle before
+     - Also in the enable
+   * - seed stage
+     - a seed at the port or in the skid buffer
+     - ``port_valid``
+   * - hit buffer
+     - a hit at the port or in the wait register, a hit in the occupancy
+       pipeline, a filling bank, a seed in the seed stage, ``flush_request``,
+       ``flush_pending``, a lane that is not idle
+     - ``port_valid``, ``flush_request``
+   * - update engine, with its columns and the inversion unit
+     - a busy context, ``load_valid``, a column or inversion stage in flight, a
+       geometry fetch in flight
+     - ``load_valid``
+   * - each search lane
+     - the lane gate's enable: a request, a bin walk, a read token or a
+       chi-square stage in flight
+     - the lane request
+   * - ROI generator
+     - ``search_valid``, the stage and pixel conversion flags, ``roi_valid``,
+       the request spacing, a lane reservation
+     - ``search_valid``
+   * - register core
+     - none
+     - ``request_synced``, an access in progress
+
+Some of this needs a word of explanation:
+
+* The read-data select flags beside each hit SRAM follow the lanes' reads, so
+  the hit buffer counts a lane that is not idle as work.
+* In the engine, the copies of the context in turn (``cur_select``,
+  ``cur_layer``, the ``MEAS_VAR`` selects and ``fetch_pc``) read zero for an
+  idle context, the geometry word flag is taken only with a fetch, and the
+  geometry write finds its context from the turn counter, three cycles after
+  the turn. No engine register therefore changes while the engine is idle,
+  although the turn counter runs.
+* A search result lands only in a busy context, so the engine enable does not
+  take the lanes' results. ``kf_update_engine`` asserts this.
+
+The registers below stay on the root clock.
+
+.. list-table:: Registers on the root clock
+   :header-rows: 1
+
+   * - Registers
+     - Unit
+     - Reason
+   * - reset synchronizers
+     - top level
+     - they must see every edge
+   * - request synchronizer
+     - register core
+     - crossing from ``reg_clk``
+   * - turn counter
+     - update engine
+     - free-running, it sets the context rotation
+   * - busy flags
+     - every unit but the register core
+     - they open the unit gates
+   * - ``seed_ready``, ``hit_ready`` and their copies ``port_open``
+     - seed stage, hit buffer
+     - they follow ``CONTROL.enable``, which changes without work in the unit
+   * - ``quiet``
+     - hit buffer
+     - it follows the contexts and the seed stage for the flush
+   * - port registers, behind a gate enabled by ``seed_ready`` or
+       ``hit_ready``
+     - seed stage, hit buffer
+     - they take the pins in every cycle in which ready is high
+   * - counters, behind a gate enabled by an event, a clear or the reset
+     - register core
+     - the events come from every unit
+   * - read-pending flags, macro and capture gates
+     - SRAM wrappers
+     - the macro gates sit on an early branch of the tree
+
+The port registers are gated by ready alone. Gating the data by ``valid`` as
+well would use ``seed_valid`` and ``hit_valid`` in their own cycle ahead of a
+gate, and the interface allows that for ``roi_ready`` only.
+
+With no seeds, hits or register accesses, and once the last bank has closed
+and the last ROI word has left, every unit gate is closed. In a
+synthesis of this RTL (``make synth``, ``MAC_COLUMNS`` = 4) the free-running
+``clk`` net has 55 sinks: 28 gates (7 unit gates, 2 port gates, the counter gate
+and 18 SRAM gates) and 27 flops. An idle clock therefore reaches those 27 flops
+and the 106 port flops, and ``reg_clk`` clocks its 133 flops (the register
+port's side of the crossing and its reset synchronizer).
 
 Every flop is a scan flop. Nine chains are stitched by the flow: chains 0 to 7
 on ``clk`` and chain 8 on ``reg_clk``. No chain ends on a synchronizer's first
@@ -920,8 +1026,8 @@ the sender unless marked. ``ctx`` is a 3-bit context number.
      - ROI generator to each selector lane
      - window bounds, centre, inverse words, bank, layer, context
    * - ``lane_idle``
-     - each selector lane to ROI generator
-     - the lane has issued its reads and can take a request
+     - each selector lane to ROI generator and hit buffer
+     - the lane has no bin walk and no read in flight, and can take a request
    * - ``result_valid[1:0]``, ``result_ctx[1:0][2:0]``, ``result_found[1:0]``,
        ``result_r_p[1:0][15:0]``, ``result_r_z[1:0][15:0]``
      - selector to engine
