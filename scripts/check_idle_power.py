@@ -3,7 +3,9 @@ import json
 import re
 import subprocess
 import sys
+import traceback
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from gate_models import KIT, SRAM_MODELS, write_models, write_netlist
@@ -14,12 +16,24 @@ WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "
 CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = [KIT / f"sg13g2_sram/lib/{name}_typ_1p20V_25C.lib"
                 for name in ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")]
+SCOPE = ["power_window", "bench", "dut"]
 LEAST_ANNOTATED_PCT = 90.0
+CLOCK_TOLERANCE_PCT = 1.0
+NET_LINE = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)\s*$")
+UNITS_NS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
 def finish(figure, verdict, note=""):
     print(f"CHECK idle_power_pct {figure} {LIMIT_PCT:g} {verdict}{f' ({note})' if note else ''}")
     sys.exit(0 if verdict == "PASS" else 1)
+
+
+def crashed(kind, error, trace):
+    traceback.print_exception(kind, error, trace)
+    finish("-", "FAIL", f"the check stopped: {kind.__name__}: {error}")
+
+
+sys.excepthook = crashed
 
 
 def run(command, log, minutes=30, **options):
@@ -28,69 +42,47 @@ def run(command, log, minutes=30, **options):
             return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, text=True,
                                   timeout=60 * minutes, **options).returncode
     except subprocess.TimeoutExpired:
-        finish("-", "FAIL", f"{Path(command[0]).name} timed out, see {log}")
+        return "timed out"
 
 
-def activity(vcd, scope):
-    """Transitions and share of time high of each net of the scope, and the file's span in ns."""
-    names, path, current = {}, [], []
-    counts = {}
-    start = end = None
-    time = 0
-    scale, in_timescale = None, False
-    units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
-    with open(vcd) as lines:
+def activity(saif):
+    """Toggle count and high time of each net of the block, the file's duration, and its time unit in ns."""
+    nets, path = {}, []
+    duration = unit = None
+    with open(saif) as lines:
         for line in lines:
-            if "$timescale" in line or in_timescale:
-                in_timescale = "$end" not in line
-                found = re.search(r"(\d+)\s*(ms|us|ns|ps|fs|s)\b", line)
-                scale = int(found.group(1)) * units[found.group(2)] if found else scale
-                continue
-            if line.startswith("#"):
-                time = int(line[1:])
-                start = time if start is None else start
-                end = time
-                continue
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("//"):
                 continue
-            if words[0] == "$scope":
-                path.append(words[2])
-            elif words[0] == "$upscope":
-                path.pop()
-            elif words[0] == "$var" and "/".join(path) == scope:
-                width, code, name = int(words[2]), words[3], words[4].lstrip("\\")
-                low = int(re.match(r"\[(\d+)(?::(\d+))?\]", words[5]).group(2) or 0) if width > 1 else 0
-                names[code] = [name if width == 1 else f"{name}[{low + bit}]" for bit in range(width)]
-            elif line[0] in "01xzXZ" and line[1:].strip() in names:
-                current = [(line[1:].strip(), line[0])]
-            elif line[0] in "bB" and len(words) == 2 and words[1] in names:
-                bits = words[0][1:].rjust(len(names[words[1]]), "0")
-                current = [(words[1], bits[::-1])]
-            else:
-                continue
-            for code, bits in current:
-                for name, value in zip(names[code], bits):
-                    last, since, toggles, high = counts.get(name, (None, time, 0, 0))
-                    if value != last:
-                        toggles += last is not None and last in "01" and value in "01"
-                        high += time - since if last == "1" else 0
-                        counts[name] = (value, time, toggles, high)
-            current = []
-    if start is None or end <= start or scale is None:
-        return {}, 0
-    totals = {}
-    for name, (last, since, toggles, high) in counts.items():
-        totals[name] = (toggles, (high + (end - since if last == "1" else 0)) / (end - start))
-    return totals, (end - start) * scale
+            if words[0] == "(TIMESCALE":
+                found = re.fullmatch(r"\(TIMESCALE\s*(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)", line.strip())
+                unit = int(found.group(1)) * UNITS_NS[found.group(2)] if found else None
+            elif words[0] == "(DURATION":
+                duration = int(words[1].rstrip(")"))
+            elif words[0] == "(INSTANCE":
+                path.append(words[1])
+            elif words[0] == "(NET":
+                path.append(None)
+            elif words[0] == ")":
+                if path:
+                    path.pop()
+            elif path == [*SCOPE, None]:
+                found = NET_LINE.match(line)
+                if not found:
+                    return None, None, None, f"unparsed line in {saif}: {line.strip()}"
+                name, _, high, toggles = found.groups()
+                nets[re.sub(r"\\(.)", r"\1", name)] = (int(toggles), int(high))
+    if duration is None or unit is None:
+        return None, None, None, f"{saif} has no duration or time scale"
+    return nets, duration, unit, None
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", type=Path, required=True, help="routed database")
 parser.add_argument("--spef", type=Path, required=True, help="parasitics at the typical corner")
 parser.add_argument("--work", type=Path, default=ROOT / "build/checks/idle_power")
-parser.add_argument("--vcd", action="append", default=[], help="WINDOW=FILE: take this window's activity from FILE")
-parser.add_argument("--scope", default="power_window/bench/dut", help="the block's scope in the activity files")
+parser.add_argument("--window", action="append", default=[],
+                    help="NAME=START:END: bound this window by other time figures of the bench")
 parser.add_argument("--jobs", type=int, default=2)
 arguments = parser.parse_args()
 work = arguments.work.resolve()
@@ -98,98 +90,176 @@ work.mkdir(parents=True, exist_ok=True)
 for path, what in ((arguments.odb, "routed database"), (arguments.spef, "typical-corner SPEF")):
     if not path.is_file():
         finish("-", "FAIL", f"no {what} at {path}")
-given = dict(entry.split("=", 1) for entry in arguments.vcd)
-if set(given) - set(WINDOWS):
-    finish("-", "FAIL", f"--vcd names a window other than {', '.join(WINDOWS)}")
+windows = dict(WINDOWS)
+figures = sorted({name for bounds in WINDOWS.values() for name in bounds})
+for entry in arguments.window:
+    found = re.fullmatch(r"(\w+)=(\w+):(\w+)", entry)
+    if not found or found.group(1) not in WINDOWS or not {found.group(2), found.group(3)} <= set(figures):
+        finish("-", "FAIL", f"--window {entry} is not NAME=START:END over {', '.join(figures)}")
+    windows[found.group(1)] = (found.group(2), found.group(3))
 design = json.loads((ROOT / "design.json").read_text())
 bench = design["bench"]
 workload = next((entry for entry in bench["plusargs"] if "workload" in entry), None)
 if not workload:
     finish("-", "FAIL", "design.json has no workload run")
-period_ns = design["clocks"][0]["period_ns"]
-plusargs = [*workload.split(), f"+period_ns={period_ns}"]
+period_ns = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
+plusargs = [*workload.split(), f"+period_ns={period_ns['clk']}"]
 
 # NETLIST BENCH
-# The wrapper traces the block from the moment the bench records its window's start time to the moment it records
-# its end time, and then stops the run.
-if len(given) < len(WINDOWS):
-    models = write_models(work)
-    if not models:
-        finish("-", "FAIL", f"Yosys could not read the kit's Liberty, see {work / 'cells.log'}")
-    netlist = write_netlist(arguments.odb, work)
-    if not netlist:
-        finish("-", "FAIL", f"OpenROAD could not write the netlist, see {work / 'write_netlist.log'}")
-    waits = "\n".join(f"""    if (window == "{window}") begin
-      wait (bench.{start} != 0);
+# The wrapper opens the activity file when the bench records a window's start time. Verilator's SAIF counts from
+# time zero and counts a net that is high at the opening as one transition, so each window also runs once more
+# with the file closed at its opening, and the two files are subtracted.
+models = write_models(work)
+if not models:
+    finish("-", "FAIL", f"Yosys could not read the kit's Liberty, see {work / 'cells.log'}")
+netlist = write_netlist(arguments.odb, work)
+if not netlist:
+    finish("-", "FAIL", f"OpenROAD could not write the netlist, see {work / 'write_netlist.log'}")
+cases = "\n".join(f'      "{name}": return bench.{name};' for name in figures)
+changes = ", ".join(f"bench.{name}" for name in figures)
+(work / "power_window.sv").write_text(f"""module power_window;
+  {bench["top"]} bench ();
+  string start_figure;
+  string end_figure;
+  string file;
+
+  function automatic longint figure(string name);
+    case (name)
+{cases}
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin
+    if ($value$plusargs("window_saif=%s", file)) begin
+      void'($value$plusargs("window_start=%s", start_figure));
+      void'($value$plusargs("window_end=%s", end_figure));
+      if (figure(start_figure) < 0 || figure(end_figure) < 0) $fatal(1, "unknown window figure");
+      while (figure(start_figure) == 0) @({changes});
       $dumpfile(file);
       $dumpvars(0, bench.dut);
-      wait (bench.{end} != 0);
-      $display("WINDOW {window} %0d %0d", bench.{start}, bench.{end});
-    end""" for window, (start, end) in WINDOWS.items())
-    (work / "power_window.sv").write_text(f"""module power_window;
-  {bench["top"]} bench ();
-  string window;
-  string file;
-  initial begin
-    void'($value$plusargs("window=%s", window));
-    void'($value$plusargs("window_vcd=%s", file));
-{waits}
-    $finish;
+      if ($test$plusargs("window_opening")) $finish;
+      while (figure(end_figure) == 0) @({changes});
+      $display("WINDOW %0d %0d", figure(start_figure), figure(end_figure));
+      $finish;
+    end
   end
 endmodule
 """)
-    # With tracing on, Verilator 5.046 stops with an internal error (V3Localize) on the bench's forked tasks unless
-    # its gate optimization is off. That makes the C++ large, so it is compiled at -O1.
-    command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--build-jobs", str(arguments.jobs),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
-               "--timescale", "1ns/1ps", "-fno-gate", "-MAKEFLAGS", "OPT_FAST=-O1", "--Mdir", str(work / "obj"),
-               "--top-module", "power_window", "--trace", "--trace-depth", "3", *map(str, [*models, *SRAM_MODELS, netlist]),
-               *(str(ROOT / name) for name in bench["files"]), str(work / "power_window.sv")]
-    gates = work / "obj" / "Vpower_window"
-    if run(command, work / "build.log") or not gates.is_file():
-        finish("-", "FAIL", f"Verilator could not build the netlist bench, see {work / 'build.log'}")
 
-    for window in WINDOWS:
-        if window in given:
-            continue
-        vcd = work / f"{window}.vcd"
-        vcd.unlink(missing_ok=True)
-        log = work / f"{window}_run.log"
-        run([str(gates), *plusargs, f"+window={window}", f"+window_vcd={vcd}"], log, minutes=60, cwd=ROOT)
-        opened = re.search(rf"^WINDOW {window} (\d+) (\d+)$", log.read_text(), re.M)
-        if not vcd.is_file() or not opened:
-            finish("-", "FAIL", f"the {window} window did not run to its end, see {log}")
-        print(f"  {window} window from {opened.group(1)} to {opened.group(2)} ns")
-        given[window] = vcd
+# Only the block's own nets are traced, not the bench or the insides of the cell and SRAM models.
+(work / "trace.vlt").write_text(f"""`verilator_config
+tracing_off -scope "power_window"
+tracing_on -scope "power_window.bench.dut"
+{''.join(f'tracing_off -file "{path}"{chr(10)}' for path in [*models, *SRAM_MODELS])}""")
+# With tracing on, Verilator 5.046 can stop with an internal error (V3Localize) at the bench's forked blocks.
+# Turning every forked block into a task of its own avoids it, at far less cost than turning gate optimization off.
+command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--build-jobs", str(arguments.jobs),
+           "-ftaskify-all-forked", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
+           "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--Mdir", str(work / "obj"), "--top-module", "power_window",
+           "--trace-saif", "--trace-underscore", *map(str, [work / "trace.vlt", *models, *SRAM_MODELS, netlist]),
+           *(str(ROOT / name) for name in bench["files"]), str(work / "power_window.sv")]
+gates = work / "obj" / "Vpower_window"
+gates.unlink(missing_ok=True)
+if run(command, work / "build.log") != 0 or not gates.is_file():
+    finish("-", "FAIL", f"Verilator could not build the netlist bench, see {work / 'build.log'}")
 
-# POWER PER WINDOW
-power = {}
+
+def simulate(window, opening):
+    if window is None:
+        log = work / "workload_run.log"
+        return run([str(gates), *plusargs], log, minutes=20, cwd=ROOT), None, log
+    name = f"{window}_opening" if opening else window
+    saif, log = work / f"{name}.saif", work / f"{name}_run.log"
+    saif.unlink(missing_ok=True)
+    start, end = windows[window]
+    status = run([str(gates), *plusargs, f"+window_start={start}", f"+window_end={end}", f"+window_saif={saif}",
+                  *(["+window_opening"] if opening else [])], log, minutes=20, cwd=ROOT)
+    return status, saif, log
+
+
+# The whole workload run goes alongside, because the windows stop it early and the netlist must pass the bench.
+with ThreadPoolExecutor(max_workers=max(1, min(5, arguments.jobs))) as pool:
+    keys = [(window, opening) for window in WINDOWS for opening in (False, True)] + [(None, False)]
+    runs = {key: pool.submit(simulate, *key) for key in keys}
+    results = {key: future.result() for key, future in runs.items()}
+status, _, log = results[(None, False)]
+if status != 0 or not re.search(r"^BENCH PASS$", log.read_text(), re.M):
+    failed = re.search(r"^BENCH FAIL.*$", log.read_text(), re.M)
+    finish("-", "FAIL", f"the netlist fails the workload run ({failed.group(0) if failed else status}), see {log}")
+
+# ACTIVITY PER WINDOW
 for window in WINDOWS:
-    vcd = Path(given[window]).resolve()
-    if not vcd.is_file():
-        finish("-", "FAIL", f"no activity file {vcd} for the {window} window")
-    nets, span_ns = activity(vcd, arguments.scope)
-    if not nets:
-        finish("-", "FAIL", f"{vcd} holds no value change under the scope {arguments.scope}")
+    counts = []
+    for opening in (False, True):
+        status, saif, log = results[(window, opening)]
+        text = log.read_text()
+        failed = re.search(r"^BENCH FAIL.*$", text, re.M)
+        ended = opening or re.search(r"^WINDOW \d+ \d+$", text, re.M)
+        if status != 0 or not saif.is_file() or failed or not ended:
+            reason = failed.group(0) if failed else status
+            finish("-", "FAIL", f"the {window} window did not run to its end ({reason}), see {log}")
+        nets, duration, unit, problem = activity(saif)
+        if problem:
+            finish("-", "FAIL", problem)
+        counts.append((nets, duration, unit))
+    (nets, end, unit), (opened, start, opening_unit) = counts
+    span_ns = (end - start) * unit
+    if not nets or set(nets) != set(opened) or unit != opening_unit or span_ns <= 0:
+        finish("-", "FAIL", f"the {window} activity files do not pair up ({len(nets)} and {len(opened)} nets)")
+    window_nets = {}
+    for name, (toggles, high) in nets.items():
+        toggles -= opened[name][0]
+        high -= opened[name][1]
+        if toggles < 0 or not 0 <= high * unit <= span_ns:
+            finish("-", "FAIL", f"net {name} has {toggles} transitions and {high} high in the {window} window")
+        window_nets[name] = (toggles, high * unit / span_ns)
+    print(f"  {window} window from {start * unit:.0f} to {end * unit:.0f} ns, {len(window_nets)} nets")
+
+    # Both clocks must have run at their own period through the window.
+    for port, period in period_ns.items():
+        toggles = window_nets.get(port, (0, 0))[0]
+        expected = 2 * span_ns / period
+        if abs(toggles - expected) > expected * CLOCK_TOLERANCE_PCT / 100:
+            finish("-", "FAIL", f"{port} made {toggles} transitions in the {window} window, where {expected:.0f} "
+                                f"were expected")
 
     # Nets of equal activity are annotated together, in transitions per core clock period.
     groups = defaultdict(list)
-    for name, (toggles, duty) in nets.items():
-        groups[(round(toggles * period_ns / span_ns, 6), round(duty, 4))].append(name)
+    for name, (toggles, duty) in window_nets.items():
+        groups[(round(toggles * period_ns["clk"] / span_ns, 6), round(duty, 4))].append(name)
     with open(work / f"{window}_activity.tcl", "w") as annotations:
         for (rate, duty), names in groups.items():
             annotations.write(f"annotate {rate} {duty} {{{' '.join('{' + name + '}' for name in names)}}}\n")
-    print(f"  {window}: {len(nets)} nets over {span_ns:.0f} ns")
 
-    script = work / f"{window}_power.tcl"
-    script.write_text(f"""read_liberty {CELL_LIBERTY}
+# POWER PER WINDOW
+script = work / "power.tcl"
+script.write_text(f"""read_liberty {CELL_LIBERTY}
 {''.join(f'read_liberty {path}{chr(10)}' for path in SRAM_LIBERTY)}read_db {{{arguments.odb.resolve()}}}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc {ROOT / 'constraints/func.sdc'}
 set_propagated_clock [all_clocks]
 read_spef {{{arguments.spef.resolve()}}}
-set missing 0
+
+# Drivers without parasitics are counted only where their net reaches a load, so that the tree's dummy loads
+# and unused inputs are passed over.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [sta::redirect_string_end]
+set loaded 0
+foreach name [split $unannotated "\\n"] {{
+  if {{![string match " *" $name]}} {{
+    continue
+  }}
+  set pin [get_pins -quiet [string trim $name]]
+  set net [expr {{[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet [string trim $name]]}}]
+  if {{$net ni {{"" NULL}} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}} {{
+    incr loaded
+  }}
+}}
+puts "PARASITICS [lindex [regexp -inline {{Found (\\d+) unannotated drivers}} $unannotated] 1] $loaded"
+
 proc annotate {{rate duty names}} {{
   set nets [get_nets -quiet $names]
   incr ::missing [expr {{[llength $names] - [llength $nets]}}]
@@ -198,31 +268,49 @@ proc annotate {{rate duty names}} {{
     set_power_activity -pins $pins -activity $rate -duty $duty -clock [get_clocks clk]
   }}
 }}
-source {work / f"{window}_activity.tcl"}
-puts "MISSING_NETS $missing"
-report_activity_annotation
-report_power
-puts "POWER_GROUPS [sta::design_power [sta::cmd_scene]]"
+foreach window {{{' '.join(WINDOWS)}}} {{
+  set ::missing 0
+  source {work}/${{window}}_activity.tcl
+  puts "WINDOW $window MISSING_NETS $::missing"
+  report_activity_annotation
+  report_power
+  puts "WINDOW $window POWER_GROUPS [sta::design_power [sta::cmd_scene]]"
+}}
 """)
-    log = work / f"{window}_power.log"
-    if run(["openroad", "-no_init", "-exit", "-threads", "2", str(script)], log):
-        finish("-", "FAIL", f"the {window} power report failed, see {log}")
-    text = log.read_text()
-    groups = re.search(r"^POWER_GROUPS (.+)$", text, re.M)
-    missing = re.search(r"^MISSING_NETS (\d+)$", text, re.M)
-    sources = dict(re.findall(r"^(\w+)\s+(\d+)$", text[missing.end():text.find("Group")], re.M)) if missing else {}
-    if not groups or "unannotated" not in sources:
+log = work / "power.log"
+status = run(["openroad", "-no_init", "-exit", "-threads", str(max(1, min(4, arguments.jobs))), str(script)], log)
+if status != 0:
+    finish("-", "FAIL", f"the power report failed, see {log}")
+text = log.read_text()
+parasitics = re.search(r"^PARASITICS (\d+) (\d+)$", text, re.M)
+if not parasitics:
+    finish("-", "FAIL", f"no parasitic annotation report in {log}")
+if int(parasitics.group(2)):
+    finish("-", "FAIL", f"{parasitics.group(2)} loaded drivers have no parasitics from {arguments.spef}")
+print(f"  parasitics on every loaded net, {parasitics.group(1)} drivers without a load left out")
+
+power = {}
+for window in WINDOWS:
+    section = re.search(rf"^WINDOW {window} MISSING_NETS (\d+)$(.*?)^WINDOW {window} POWER_GROUPS ([^\n]+)$", text,
+                        re.M | re.S)
+    if not section:
         finish("-", "FAIL", f"the {window} power report is incomplete, see {log}")
-    values = [float(value) for value in groups.group(1).split()]
-    if len(values) != 24:
-        finish("-", "FAIL", f"the {window} power report has {len(values)} figures, where 24 were expected")
+    missing, report, groups = section.groups()
+    sources = dict(re.findall(r"^(\w+)\s+(\d+)$", report[:report.find("Group")], re.M))
+    values = [float(value) for value in groups.split()]
+    if "unannotated" not in sources or len(values) != 24:
+        finish("-", "FAIL", f"the {window} power report is incomplete, see {log}")
+    if int(missing):
+        finish("-", "FAIL", f"{missing} nets of the {window} activity are not in {arguments.odb}")
+
     # Groups of four (internal, switching, leakage, total): design, sequential, combinational, clock, macro, pad.
-    total, macro, pad = values[3], values[19], values[23]
+    total, sequential, combinational, clock, macro, pad = values[3::4]
     pins = sum(map(int, sources.values()))
     share = 100.0 * (pins - int(sources["unannotated"])) / pins
     power[window] = total - macro - pad
-    print(f"  {window}: standard cells {1e3 * power[window]:.3f} mW (macros {1e3 * macro:.3f} mW), "
-          f"{share:.1f}% of pins and all but {missing.group(1)} nets from the run")
+    print(f"  {window}: standard cells {1e3 * power[window]:.3f} mW (sequential {1e3 * sequential:.3f}, "
+          f"combinational {1e3 * combinational:.3f}, clock {1e3 * clock:.3f}; macros {1e3 * macro:.3f} mW "
+          f"apart), {share:.1f}% of pins from the run")
     if share < LEAST_ANNOTATED_PCT:
         finish("-", "FAIL", f"the {window} run gives activity to {share:.1f}% of pins, under {LEAST_ANNOTATED_PCT:g}%")
 

@@ -3,6 +3,7 @@ import json
 import re
 import subprocess
 import sys
+import traceback
 from pathlib import Path
 
 from gate_models import KIT, SRAM_MODELS, write_netlist
@@ -14,6 +15,14 @@ CELL_MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", KIT / "sg13g2_st
 def finish(figure, verdict, note=""):
     print(f"CHECK reset_x_unknown {figure} 0 {verdict}{f' ({note})' if note else ''}")
     sys.exit(0 if verdict == "PASS" else 1)
+
+
+def crashed(kind, error, trace):
+    traceback.print_exception(kind, error, trace)
+    finish("-", "FAIL", f"the check stopped: {kind.__name__}: {error}")
+
+
+sys.excepthook = crashed
 
 
 def mac_columns():

@@ -2,6 +2,7 @@ import argparse
 import re
 import subprocess
 import sys
+import traceback
 from collections import defaultdict
 from pathlib import Path
 
@@ -17,6 +18,14 @@ def finish(figure, verdict, note=""):
     sys.exit(0 if verdict == "PASS" else 1)
 
 
+def crashed(kind, error, trace):
+    traceback.print_exception(kind, error, trace)
+    finish("-", "FAIL", f"the check stopped: {kind.__name__}: {error}")
+
+
+sys.excepthook = crashed
+
+
 def run(command, log, **options):
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, text=True, **options)
@@ -29,6 +38,7 @@ source.add_argument("--odb", type=Path, help="database whose netlist is written 
 source.add_argument("--netlist", type=Path, help="structural Verilog netlist")
 parser.add_argument("--top", default="drawknife_kf")
 parser.add_argument("--work", type=Path, default=ROOT / "build/checks/scan_shift")
+parser.add_argument("--jobs", type=int, default=2)
 arguments = parser.parse_args()
 work = arguments.work.resolve()
 work.mkdir(parents=True, exist_ok=True)
@@ -239,10 +249,10 @@ endmodule
 
 # BUILD AND RUN
 binary = work / "obj" / "Vscan_shift_tb"
-command = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "--top-module", "scan_shift_tb", "--Mdir", str(work / "obj"),
-           "-CFLAGS", "-O1", *map(str, models), *map(str, SRAM_MODELS), str(netlist),
-           str(work / "scan_shift_tb.sv")]
+command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--build-jobs", str(arguments.jobs),
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
+           "--top-module", "scan_shift_tb", "--Mdir", str(work / "obj"), "-CFLAGS", "-O1",
+           *map(str, [*models, *SRAM_MODELS, netlist, work / "scan_shift_tb.sv"])]
 if run(command, work / "build.log") or not binary.is_file():
     finish("-", "FAIL", f"Verilator could not build the shift bench, see {work / 'build.log'}")
 try:

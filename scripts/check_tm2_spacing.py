@@ -3,6 +3,7 @@ import sys
 
 import klayout.db as db
 
+TOPMETAL1 = 126
 TOPMETAL2 = 134
 DRAWING = 0
 SPACE_UM = 5.0
@@ -30,6 +31,11 @@ named = [cell for cell in tops if cell.name == arguments.top]
 if not named and len(tops) != 1:
     fail(f"{arguments.gds} has no top cell {arguments.top} and {len(tops)} others")
 top = named[0] if named else tops[0]
+
+# The power grid's TopMetal1 straps must be there, so that an empty or partial stream cannot pass for a clean one.
+topmetal1 = layout.find_layer(TOPMETAL1, DRAWING)
+if topmetal1 is None or top.begin_shapes_rec(topmetal1).at_end():
+    fail(f"{arguments.gds} holds no TopMetal1 under {top.name}, so it is not a finished layout")
 
 # TOPMETAL2 SHAPES
 # Every datatype counts towards the shape count, and the drawing layer is judged.

@@ -5,7 +5,7 @@
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD = openroad -no_init -exit -threads 2
-CHECK_RESULTS ?= $(FLOW_RESULTS)
+CHECK_RESULTS ?= $(CLOSED_RESULTS)
 CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_PARASITICS ?= build/signoff/drawknife_kf/parasitics
@@ -26,7 +26,7 @@ check-reset-x-netlist:
 	$(CHECK_PYTHON) scripts/check_reset_x.py --odb $(CHECK_ODB) --work $(CHECK_WORK)/reset_x_netlist
 
 check-scan-shift:
-	$(CHECK_PYTHON) scripts/check_scan_shift.py --odb $(CHECK_ODB) --work $(CHECK_WORK)/scan_shift
+	$(CHECK_PYTHON) scripts/check_scan_shift.py --odb $(CHECK_ODB) --work $(CHECK_WORK)/scan_shift --jobs $(CHECK_JOBS)
 
 # CELLS
 check-hold-buffers:

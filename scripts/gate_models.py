@@ -33,7 +33,19 @@ def write_netlist(odb, work):
     netlist = work / "netlist.v"
     netlist.unlink(missing_ok=True)
     script = work / "write_netlist.tcl"
-    script.write_text(f"read_db {{{Path(odb).resolve()}}}\nwrite_verilog {{{netlist}}}\n")
+    # Fill, decap and antenna cells carry no logic, and there are about 480,000 of them, so they are left out.
+    script.write_text(f"""read_db {{{Path(odb).resolve()}}}
+set physical {{}}
+foreach library [[ord::get_db] getLibs] {{
+  foreach master [$library getMasters] {{
+    set type [$master getType]
+    if {{$type in {{CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} || [string match ENDCAP* $type]}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {{{netlist}}}
+""")
     with open(work / "write_netlist.log", "w") as log:
         status = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "2", str(script)],
                                 stdout=log, stderr=subprocess.STDOUT).returncode
