@@ -44,8 +44,7 @@ early:
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own checks. A failing sign-off still
 # lets the checks run, and the target fails if either failed.
-layout:
-	$(ORFS)
+layout: closed
 
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
@@ -56,8 +55,7 @@ clean: flow-clean
 	rm -rf build/signoff
 
 # PICTURE
-# The placement density picture of the README, from the placed database.
+# The routed layout picture of the README, from the final GDS: Metal2 to Metal5 and the cell outlines.
 picture:
-	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=runs/placement.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/save_picture.tcl
-	pngquant --force --quality 40-70 --output runs/placement.png runs/placement.png
+	$(or $(PYTHON_EXE),python3) scripts/save_gds_picture.py $(CLOSED_RESULTS)/6_final.gds runs/layout.png --width 1000
+	pngquant --force --quality 40-70 --output runs/layout.png runs/layout.png

@@ -853,9 +853,16 @@ Every flop is a scan flop. Nine chains are stitched by the flow: chains 0 to 7
 on ``clk`` and chain 8 on ``reg_clk``. No chain ends on a synchronizer's first
 stage.
 
-The SRAMs' clock pins are driven from the first level of the tree, early by at
-least 1.0 ns at the slow corner. Their read data is captured in flops beside
-each macro's pin edge.
+The SRAMs' clock pins are driven early, by at least 1.0 ns at the slow corner
+after OCV, because their address and data hold is 0.92 to 1.00 ns there. Each
+SRAM's clock gate is taken off the clock net before the tree is built and
+placed beside the macro's clock pin. The nine gates then hang on a branch of
+their own: a root buffer at the clock port, repeaters every 600 um, a trunk
+buffer at the middle of the SRAM columns and one buffer for each column, all
+of drive 8 or less. The branch has five or six stages where the register tree
+has about twenty, including the buffers that balance the gated branches. The
+same lead gives the read paths their time back. Read data is captured in flops
+beside each macro's pin edge.
 
 Internal interfaces
 -------------------

@@ -111,6 +111,9 @@ export HOLD_SLACK_MARGIN = 0.08
 
 export SKIP_REPORT_METRICS = 1
 
+# POST-ROUTE REPAIR
+export ECO_HOLD_MARGIN = 0.03
+
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

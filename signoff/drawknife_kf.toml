@@ -2,9 +2,9 @@ include = "signoff/drawknife_kf.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's results folder; a run on a kept layout passes -D results=FOLDER.
+# The flow's results folder, after the post-route repair; a run on a kept layout passes -D results=FOLDER.
 [vars]
-results = "build/flow/results/ihp-sg13g2/drawknife_kf/base"
+results = "build/flow/results/ihp-sg13g2/drawknife_kf/closed"
 
 [files]
 synth = "$results/1_2_yosys.v"
