@@ -112,7 +112,10 @@ export HOLD_SLACK_MARGIN = 0.08
 export SKIP_REPORT_METRICS = 1
 
 # POST-ROUTE REPAIR
-export ECO_HOLD_MARGIN = 0.03
+export ECO_SETUP_MARGIN = 0.30
+export ECO_HOLD_MARGIN = 0.12
+export ECO_SLEW_MARGIN = 40
+export ECO_CAP_MARGIN = 25
 
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.

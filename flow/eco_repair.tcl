@@ -1,12 +1,11 @@
 # POST-ROUTE REPAIR
-# Mends the last setup, hold, slew and capacitance misses on the routed database, timed with sign-off's extracted
-# parasitics, and reroutes only the nets whose pins changed. Writes 6_1_fill.odb of this variant for the flow's final
-# report and GDS.
+# Mends the last setup, hold, slew and capacitance misses on the routed database and reroutes only the nets whose
+# pins changed. Writes 6_1_fill.odb of this variant for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
-# PARASITICS
-# The routed wires are read from sign-off's extraction at both corners, so that repair sees what sign-off sees.
+# TIMING ON SIGN-OFF PARASITICS
+# Sign-off's extraction at both corners shows what is left to mend.
 set spef_dir $::env(ECO_PARASITICS)
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
   if {![file readable $spef_dir/$file]} {
@@ -42,12 +41,19 @@ set block [ord::get_db_block]
 set before [net_signatures $block]
 
 # REPAIR
+# The resizer cannot mix extracted and estimated wires (EST-0104), and nets that it splits or creates have no
+# extracted wires. Repair therefore runs on a fresh global route's estimate, with margins that cover its distance
+# from sign-off: on run route_2 the global-route estimate read setup 0.19 ns and hold 0.09 ns better than sign-off.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+global_route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.02 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

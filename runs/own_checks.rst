@@ -24,7 +24,8 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
      - ``tests/faults/scan_faults.py``: a tied scan input, and a tied scan
        enable
      - the chain trace and the simulation fail on the first, the simulation
-       alone on the second
+       alone on the second. On the routed netlist of ``route_1``, a broken link
+       fails chain 8 after 83 flops, and a stuck scan enable fails chain 5.
    * - ``scripts/check_hold_buffers.tcl``
      - ``tests/faults/odb_faults.tcl`` adds about 20,000 buffers named
        ``hold*``
@@ -39,8 +40,14 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
    * - ``scripts/check_tm2_spacing.py``
      - ``tests/faults/tm2_lines.py``: two 10 um TopMetal2 straps 3 um apart
        over 200 um
-     - FAIL (the same straps 6 um apart, and a 40 um run, pass)
+     - FAIL (the same straps 6 um apart, and a 40 um run, pass). A layout
+       without TopMetal1 also fails, so an empty or partial GDS cannot pass.
+   * - ``scripts/check_reset_x.py --odb``
+     - ``tests/faults/netlist_lost_reset.py`` ties the reset pin of the
+       ``roi_valid`` flop high in the routed netlist of ``route_1``
+     - 1128 of 1128 samples unknown, FAIL
    * - ``scripts/check_idle_power.py``
-     - two idle-like windows on a placed database
-     - 98.38% against 15%, FAIL. It has not yet run end to end on a routed
-       database.
+     - the idle window taken over the load window
+       (``--window idle=load_start_ns:load_end_ns``) on ``route_1``
+     - 100.00% against 15%, FAIL. A missing SPEF and a malformed window also
+       fail.
