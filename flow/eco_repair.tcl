@@ -77,9 +77,12 @@ global_route -end_incremental
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1
-if {[repair_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -verbose 1
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
