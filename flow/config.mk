@@ -115,7 +115,7 @@ export SKIP_REPORT_METRICS = 1
 export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.12
 export ECO_SLEW_MARGIN = 40
-export ECO_CAP_MARGIN = 25
+export ECO_CAP_MARGIN = 40
 
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.
