@@ -69,3 +69,9 @@ to_ns = "load_end_ns"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are byte addresses of 32-bit words, and the interface ignores bits 1:0"
+
+# DECKS
+# The kit's extra rules take over two hours on this die and are left out, as a release run of over 10,000 cells
+# leaves them out. Sign-off prints that on every run.
+[decks]
+extra_rules = false
