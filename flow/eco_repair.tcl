@@ -41,30 +41,32 @@ set block [ord::get_db_block]
 set before [net_signatures $block]
 
 # GLOBAL ROUTE
-# A fresh global route gives the router's guides and the estimate for new nets. Everything that repair touches from
-# here on is routed again globally at the end.
+# Resizing reports each changed cell to the global router, so a global route must exist before it.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# RESIZING ON SIGN-OFF PARASITICS
-# Resizing changes no net, so it runs on the extracted wires first. On run close_2 a drive-1 buffer on a fanout net
-# of 224 fF (extracted) passed repair on the global-route estimate, and sign-off found its path 0.38 ns short.
+# RESIZING AND HOLD ON SIGN-OFF PARASITICS
+# Resizing changes no net, so it runs on the extracted wires. On run close_2 a drive-1 buffer on a fanout net of
+# 224 fF (extracted) passed repair on the global-route estimate, and sign-off found its path 0.38 ns short. Hold
+# buffers also go in here, since the global-route estimate of the gated clock tree read hold 0.8 ns worse than
+# extraction on run route_3; their short new nets carry no wire, which errs toward more delay margin.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # BUFFERING ON THE GLOBAL-ROUTE ESTIMATE
 # The resizer cannot mix extracted and estimated wires (EST-0104), and nets that it splits or creates have no
-# extracted wires. Buffering therefore runs on the global route's estimate, with margins that cover its distance
-# from sign-off: on run route_2 the global-route estimate read setup 0.19 ns and hold 0.09 ns better than sign-off.
+# extracted wires. Slew, capacitance and the remaining setup buffering therefore run on a fresh global route's
+# estimate, with margins that cover its distance from sign-off (on run route_2 it read setup 0.19 ns better).
+global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
