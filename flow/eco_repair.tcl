@@ -57,14 +57,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# BUFFERING ON THE GLOBAL-ROUTE ESTIMATE
+# BUFFERING ON THE PLACEMENT ESTIMATE
 # The resizer cannot mix extracted and estimated wires (EST-0104), and nets that it splits or creates have no
-# extracted wires. Slew, capacitance and the remaining setup buffering therefore run on a fresh global route's
-# estimate, with margins that cover its distance from sign-off (on run route_2 it read setup 0.19 ns better).
-global_route
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
+# extracted wires. Slew, capacitance and the remaining setup buffering therefore run on an estimate, with margins.
+# The global-route estimate stopped repair on route_3 (RSZ-0074, a route that reached one of four pins), so the
+# placement estimate is used.
 global_route -start_incremental
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 detailed_placement
