@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is the worst of the mode at
 the slow corner, in ns, from ``scripts/report_placed_timing.tcl`` before the
 clock tree (ideal clocks, placement wire estimate) and from sign-off after
 routing. Hold before the clock tree is not meaningful and is given only for
-completeness. Area is the standard-cell and macro area at the floorplan.
+completeness. Area is the standard-cell and macro area at the floorplan, and
+after routing where the row says so. The commit is the one whose RTL and flow
+made the run.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +43,7 @@ completeness. Area is the standard-cell and macro area at the floorplan.
      - 2.36
      - ``place_2.rst``
    * - place_3
-     - this landing
+     - ``14a1f90``
      - detailed placement
      - +0.207
      - 0
@@ -51,7 +53,7 @@ completeness. Area is the standard-cell and macro area at the floorplan.
      - 2.36
      - ``place_3.rst``
    * - route_1
-     - this landing
+     - ``14a1f90``
      - detailed route, sign-off timing
      - -0.820
      - -1.441
@@ -60,3 +62,43 @@ completeness. Area is the standard-cell and macro area at the floorplan.
      - 0 router markers
      - 2.36 before the tree
      - ``route_1.rst``
+   * - route_2
+     - ``e32a428``
+     - detailed route, sign-off without DRC
+     - -0.170
+     - -0.415
+     - -0.014 (fast), 14 hold buffers
+     - 0
+     - 0 router markers
+     - 2.36 before the tree
+     - ``route_2.rst``
+   * - close_1
+     - ``77cab2d`` on ``route_2``
+     - post-route repair, whole sign-off
+     - -0.270
+     - -0.410
+     - met, 1.31% of cell area in hold buffers
+     - 0
+     - main decks 0; two extra decks stopped
+     - 2.60 after routing
+     - ``close_1.rst``
+   * - close_2
+     - ``b9eea1b`` on ``route_2``
+     - post-route repair, sign-off timing and layout
+     - -0.382
+     - -0.791
+     - met
+     - 0
+     - not run; 1 antenna net
+     - 2.60 after routing
+     - ``close_1.rst``
+   * - route_3
+     - ``68080fe`` (RTL freeze)
+     - detailed route, whole sign-off
+     - -0.300
+     - -2.248
+     - -0.074 (fast), 2.30% of cell area
+     - 0
+     - see ``route_3.rst``
+     - 2.62 after routing
+     - ``route_3.rst``

@@ -5,41 +5,52 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![placement density of run place_3](runs/placement.png)
+![routed layout of run route_3, Metal2 to Metal5](runs/layout.png)
 
-Placement density of run `place_3`: the hit-buffer strips along the north and south edges, the geometry
-RAM on the east edge, and the standard cells between them.
+Routed layout of run `route_3` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
+along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
-**The design is not signed off.** It has been taken once through the stock clock tree and routing to zero
-router markers (run `route_1`), and sign-off timing has run on that layout. No whole `signoff run` has been
-made.
+**The design is not signed off.** The first full pass is done: the frozen RTL has been taken through the planned
+clock tree, routing and GDS (run `route_3`), and a whole `signoff run` on that layout ends in SIGNOFF FAIL with
+every miss listed in `signoff/pending`. The project's own checks all pass on it.
+
+**RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
+Later RTL changes need a reason from a report, a review or a failing test. At freeze the die is 2,577.60 x
+1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% utilization at the floorplan and 60% after
+routing.
 
 ## Targets and results
 
-Figures come from the commit that carries this README. Placed timing is before the clock tree, with ideal
-clocks and the placement's wire estimate, so it is a guide and not a sign-off figure.
+Figures come from run `route_3` (whole `signoff run`, the frozen RTL, before post-route repair) unless the row
+says otherwise; `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, `func`, slow corner | slack >= 0 | -0.820 ns, 4 endpoints (routed, sign-off timing); +0.207 ns placed | `route_1`; `place_3` |
-| Setup, `shift`, slow corner | slack >= 0 | +3.855 ns (placed, ideal clocks) | `place_3` |
-| Hold, both modes, both corners | slack >= 0 | -0.084 ns at fast, 27 SRAM pins; -0.028 ns at slow (routed, sign-off timing, stock tree with 4,464 hold buffers) | `route_1` |
-| Slew, capacitance, port skew | kit and specification limits | 12 SRAM address pins over slew, 3 pins over capacitance, port skew 0.507 ns against 0.5 | `route_1` |
-| Utilization at the floorplan | 54% | 54.0% | `place_3`, floorplan check |
-| Core outline and aspect | at most 1.6:1 | 2,558.40 x 1,708.56 um, 1.50 | `place_3`, floorplan check |
+| Setup, both modes, slow corner | slack >= 0 | -0.300 ns, 23 endpoints (`func`), bank clock-gate enables from the engine's turn counter | `route_3` sign-off |
+| Hold, both modes, every corner | slack >= 0 | -0.074 ns at fast, 11 endpoints (SRAM read flags) | `route_3` sign-off |
+| Slew, capacitance, fanout | kit and specification limits | 1 SRAM data pin over slew (0.606 ns against 0.595); one clock buffer drives 16 sinks against 8 | `route_3` sign-off |
+| Clock-pin slew at typical | at most 150 ps | 222 ps on 20 engine register clock pins | `route_3` sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.591 ns, 66 of 507 port registers (the seed and hit port banks) | `route_3` sign-off |
+| Static IR drop per rail | at most 3% | see `runs/route_3.rst` | `route_3` sign-off |
+| DRC, LVS | no marker | see `runs/route_3.rst` | `route_3` sign-off |
+| Idle power against full load | at most 15% | 8.73% (5.09 against 58.26 mW, typical corner) | `scripts/check_idle_power.py` on `route_3` |
+| Hold buffers | under 8% of cell area | 2.30% | `scripts/check_hold_buffers.tcl` on `route_3` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.944 ns at slow, 0.845 ns at fast | `scripts/check_clock_tree.tcl` on `route_3` |
+| Register clock skew and insertion delay | reported | slow: skew 1.223 ns, insertion 5.736 ns; fast: 0.563 ns, 2.389 ns | `scripts/check_clock_tree.tcl` on `route_3` |
+| Scan shift through all nine chains | every chain | 8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`, all pass | `scripts/check_scan_shift.py` on `route_3` |
+| No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
+| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2) | project checks on `route_3` |
+| Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50 | floorplan check |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
-| Line and branch coverage | 90% each | 99.6%, 98.5% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
-| Idle power against full load | at most 15% | not measured (needs a routed database) | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | not measured | `scripts/check_hold_buffers.tcl` |
-| Static IR drop per rail | at most 3% | not measured | |
-| Scan shift through all nine chains | every chain | not run on a stitched final netlist | `scripts/check_scan_shift.py` |
-| Banned cells in the frozen design | 0 | 0 (placed) | `scripts/check_banned_cells.tcl` |
+| Line and branch coverage | 90% each | 99.6%, 98.4% | `signoff run`, coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run`, mutants |
 | ECO changes, ECO banned cells | 8%, 0 | not started | |
 
-The placed design has 89,600 cells after synthesis (without the mapper's buffers) and 13,900 flops at
-`MAC_COLUMNS` = 4. That is far above the 32,000 cells first planned, and the specification records the
-corrected size and its causes.
+The whole run also passes lock, design, bench, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, antenna, power, corners, parasitics, sdc, constrained and exceptions. The kit's extra
+DRC rules are left out (`[decks] extra_rules = false`), as a release run of over 10,000 cells leaves them out.
+On `close_1` (the RTL before the unit gates) they ran for over two hours: four of the six extra decks and all
+main decks found nothing, and the two slowest were stopped unfinished.
 
 ## Status
 
@@ -47,27 +58,28 @@ Closed:
 
 - Specification, interface, operation table and design review (`doc/`).
 - Bit-exact reference model with a floating-point twin (`model/`).
-- Full RTL with all nine SRAMs and `MAC_COLUMNS` = 4, placed on the designed floorplan with placed setup slack
-  positive in both modes.
-- Self-checking bench of eleven runs, coverage and mutants passing in CI.
-- Constraints for `func` and `shift`, the flow through detailed placement, the floorplan check and the early
-  sign-off run in CI.
+- Full RTL with all nine SRAMs and `MAC_COLUMNS` = 4, frozen, with unit clock gates above the register-bank gates.
+- Self-checking bench of eleven runs, coverage and mutants, in CI.
+- The planned clock tree: the SRAM clock gates on an early branch of their own (`flow/pre_cts.tcl`,
+  `flow/sram_clock.tcl`), at least 1.0 ns ahead of their driving registers at the slow corner after OCV.
+- Routing with no global-route overflow, antenna repair, fill, GDS, and a whole `signoff run` on the result.
+- The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 
 Open:
 
-- Clock tree with the planned early SRAM clocks (at least 1.0 ns at the slow corner), routing, GDS and a whole
-  `signoff run`. The project's own checks for hold buffers, idle power, clock tree, TopMetal2 spacing and scan
-  shift exist but have not run on a final database.
-- RTL freeze is not declared.
+- Timing closure of the frozen RTL. The post-route repair (`flow/eco_repair.tcl`, the last stage of
+  `make layout`) mends setup and hold on sign-off's parasitics; its run on `route_3` is not yet judged.
+- The clock tree of the two-level gating: one buffer with 16 sinks, 20 clock pins over 150 ps at typical, and
+  port registers up to 0.59 ns from the mean arrival. The stock tree builder balances the gated branches with
+  436 buffers and leaves these; the fix belongs in `flow/post_cts.tcl`.
 - The late kit update and its ECO.
-- Surviving mutants, each needing a better test: the SRAM wrapper's read flag, the idle counter's enable, the
-  reset of the engine's `row_wait_result`, and three in the search lanes and hit-buffer read enables of layer
-  0. Layer 0 is the last layer, so its search and state update reach no output but the counters.
+- Surviving mutants, each needing a better test: the SRAM wrapper's read flag, the status register's view of
+  a seed in the load register (one cycle), the idle counter's enable, and a layer-0 read enable. Layer 0 is the
+  last layer, so its search and state update reach no output but the counters.
 - The full-bin run gives 98 cycles a seed (392 column-cycles), above the 384 that the workload meets. It is an
   information figure, but the specification's argument that full bins keep the rate counts only lane
   occupancy and not the wait for the result.
-- The bench's eleven runs take about 14 s of simulation, but with the build and the kit's SRAM models the
-  bench check takes about 60 s, over the 40 s aimed at.
+- The register core's coverage lost two idle branches behind its new unit gate (98.4% of branches).
 
 ## Layout of the repository
 
@@ -79,11 +91,11 @@ Open:
 | `tools/` | generator of the sequence table (`rtl/kf_sequence_rom.sv`, `rtl/kf_sequence_pkg.sv`, `doc/operations.rst`) |
 | `tests/` | case generator, generated cases (`tests/cases/`), the four-state reset bench and the faults that show the project's checks fail |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
+| `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks, including the post-route repair |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, operation table, design review |
-| `runs/` | run table, run records and the picture |
+| `runs/` | run table, run records, `signoff.csv` and the picture |
 
 ## Running
 
@@ -95,9 +107,11 @@ It runs the model and case tests, then side by side the function checks
 (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through detailed placement with the
 floorplan check and `signoff run --early` on the placed database. It takes about 15 minutes on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make bench`, `make sequence` (regenerates the
-sequence table), `make cases` (regenerates the bench cases), `make picture`, `make layout` (the flow to GDS),
-`make signoff` (layout, the sign-off command and the project's checks, hours) and `make check-project`.
+`make signoff` rebuilds the layout from a clean checkout (`make layout`: the flow to the routed database, sign-off's
+extraction of it, the post-route repair and the final GDS, about two hours on eight threads), runs the whole
+`signoff run` and then the project's checks (`make check-project`), and fails if either fails. Other targets:
+`make synth`, `make floorplan`, `make place`, `make routed`, `make bench`, `make sequence`, `make cases` and
+`make picture`.
 
 ## Tools
 
