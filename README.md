@@ -72,6 +72,8 @@ Open:
 - The clock tree of the two-level gating: one buffer with 16 sinks, 20 clock pins over 150 ps at typical, and
   port registers up to 0.59 ns from the mean arrival. The stock tree builder balances the gated branches with
   436 buffers and leaves these; the fix belongs in `flow/post_cts.tcl`.
+- `make signoff` has not yet run end to end in one go. Its stages ran separately in this pass: the flow to the
+  routed database (`make routed`), the whole `signoff run`, and the post-route repair with the committed script.
 - The late kit update and its ECO.
 - Surviving mutants, each needing a better test: the SRAM wrapper's read flag, the status register's view of
   a seed in the load register (one cycle), the idle counter's enable, and a layer-0 read enable. Layer 0 is the
