@@ -106,3 +106,58 @@ Diagnosis
   typical, and the seed and hit port banks 0.59 ns late against the mean. These
   need their own steps after the tree, since the post-route repair leaves clock
   nets alone.
+
+Post-route repair and whole sign-off (close_3)
+----------------------------------------------
+
+Run ``close_3``: ``flow/eco_repair.tcl`` at commit ``bf29999`` (the form that
+``make layout`` runs) on the routed database of ``route_3``, timed on sign-off's
+extraction of it, then a whole ``signoff run`` (``--record``)::
+
+    worst slack max -0.300
+    worst slack min -0.074
+    [INFO RSZ-0051] Resized 29 instances: 29 up, 0 up match, 0 down, 0 VT     (extracted wires)
+    worst slack max 0.293
+    worst slack min 0.051
+    [INFO RSZ-0038] Inserted 170 buffers in 168 nets.                         (placement estimate)
+    [INFO RSZ-0051] Resized 15 instances: 15 up, 0 up match, 0 down, 0 VT
+    post-route repair: 1174 nets touched
+
+Detailed routing of the touched nets reached 0 markers, and three rounds of
+antenna repair left 0 violations. Sign-off ends in SIGNOFF OPEN: 26 checks pass
+(DRC, LVS, IR, rtl and gatesim among them), and slack, electrical and clocks
+fail only on rows of ``signoff/pending``::
+
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.01227 ns, u_update_engine.straight_select[12]$_DFF_PN0_/Q to u_update_engine.g_column[3].u_column.operand_b[5]$_DFF_P_/D; 1 of 28623 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.005403 ns, u_hit_buffer.g_layer[1].g_bank[0].write_here$_DFF_PN0_/Q to u_hit_buffer.g_layer[1].g_bank[0].u_sram.read_pending$_DFF_P_/D; 1 of 28607 endpoints miss
+    OPEN  electrical   slew: u_hit_buffer.g_layer[1].g_bank[0].u_sram.u_macro/A_DIN[16] 0.6062 ns (at most 0.5952); fanout: clkbuf_0_u_roi_gen.half_clk/X 16 (at most 8)
+    OPEN  clocks       port_skew/func/slow_1p08V_125C/clk: 0.59722 ns (at most 0.5); 66 of 507 port registers over
+                       slew/func/typ_1p20V_25C: 230.36 ps (at most 150), u_hit_buffer.g_layer[0].g_bank[1].u_sram.read_pending$_DFF_P_/CLK; 16 of 13910 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_3``
+     - ``close_3``
+   * - Setup, ``func``, slow
+     - -0.300 ns, 23 endpoints
+     - -0.012 ns, 1 endpoint
+   * - Hold, fast
+     - -0.074 ns, 11 endpoints
+     - -0.005 ns, 1 endpoint
+   * - Clock pins over 150 ps at typical
+     - 20
+     - 16
+   * - Port skew
+     - 0.591 ns
+     - 0.597 ns
+
+The repair leaves clock nets alone, so the clock misses stay. The SRAM data pin
+over slew lies on a net whose placement estimate is below the 40% margin.
+
+The project's checks on ``close_3`` all pass: idle power 8.71% (5.086 against
+58.356 mW), hold buffers 2.33% of cell area, SRAM lead 1.971 ns at slow and
+0.854 ns at fast, register skew 1.239 ns at slow and 0.566 ns at fast
+(insertion 5.758 and 2.395 ns), scan shift through all nine chains, reset X on
+the RTL and the routed netlist, no banned cell, no TopMetal2.

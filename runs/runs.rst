@@ -99,6 +99,16 @@ made the run.
      - -2.248
      - -0.074 (fast), 2.30% of cell area
      - 0
-     - see ``route_3.rst``
+     - 0 (main deck)
+     - 2.62 after routing
+     - ``route_3.rst``
+   * - close_3
+     - ``bf29999`` on ``route_3``
+     - post-route repair, whole sign-off
+     - -0.012
+     - -0.012
+     - -0.005 (fast), 1 endpoint
+     - 0
+     - 0 (main deck)
      - 2.62 after routing
      - ``route_3.rst``

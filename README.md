@@ -11,8 +11,8 @@ Routed layout of run `route_3` (Metal2 red, Metal3 green, Metal4 blue, Metal5 ye
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
 **The design is not signed off.** The first full pass is done: the frozen RTL has been taken through the planned
-clock tree, routing and GDS (run `route_3`), and a whole `signoff run` on that layout ends in SIGNOFF FAIL with
-every miss listed in `signoff/pending`. The project's own checks all pass on it.
+clock tree, routing, post-route repair and GDS (runs `route_3` and `close_3`), and a whole `signoff run` on that
+layout ends in SIGNOFF OPEN: 26 checks pass, and every miss of the other three is a row of `signoff/pending`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test. At freeze the die is 2,577.60 x
@@ -21,25 +21,25 @@ routing.
 
 ## Targets and results
 
-Figures come from run `route_3` (whole `signoff run`, the frozen RTL, before post-route repair) unless the row
-says otherwise; `runs/runs.rst` gives each run's commit.
+Figures come from run `close_3` (whole `signoff run` on the frozen RTL after post-route repair, the layout that
+`make layout` builds at this commit) unless the row says otherwise; `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, both modes, slow corner | slack >= 0 | -0.300 ns, 23 endpoints (`func`), bank clock-gate enables from the engine's turn counter | `route_3` sign-off |
-| Hold, both modes, every corner | slack >= 0 | -0.074 ns at fast, 11 endpoints (SRAM read flags) | `route_3` sign-off |
-| Slew, capacitance, fanout | kit and specification limits | 1 SRAM data pin over slew (0.606 ns against 0.595); one clock buffer drives 16 sinks against 8 | `route_3` sign-off |
-| Clock-pin slew at typical | at most 150 ps | 222 ps on 20 engine register clock pins | `route_3` sign-off |
-| Port registers near the mean clock arrival | within 0.5 ns | 0.591 ns, 66 of 507 port registers (the seed and hit port banks) | `route_3` sign-off |
-| Static IR drop per rail | at most 3% | see `runs/route_3.rst` | `route_3` sign-off |
-| DRC, LVS | no marker | see `runs/route_3.rst` | `route_3` sign-off |
-| Idle power against full load | at most 15% | 8.73% (5.09 against 58.26 mW, typical corner) | `scripts/check_idle_power.py` on `route_3` |
-| Hold buffers | under 8% of cell area | 2.30% | `scripts/check_hold_buffers.tcl` on `route_3` |
-| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.944 ns at slow, 0.845 ns at fast | `scripts/check_clock_tree.tcl` on `route_3` |
-| Register clock skew and insertion delay | reported | slow: skew 1.223 ns, insertion 5.736 ns; fast: 0.563 ns, 2.389 ns | `scripts/check_clock_tree.tcl` on `route_3` |
-| Scan shift through all nine chains | every chain | 8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`, all pass | `scripts/check_scan_shift.py` on `route_3` |
+| Setup, both modes, slow corner | slack >= 0 | -0.012 ns, 1 endpoint (`func`); -0.300 ns on 23 before repair | `close_3` sign-off |
+| Hold, both modes, every corner | slack >= 0 | -0.005 ns at fast, 1 endpoint (an SRAM read flag) | `close_3` sign-off |
+| Slew, capacitance, fanout | kit and specification limits | 1 SRAM data pin over slew (0.606 ns against 0.595); one clock buffer drives 16 sinks against 8 | `close_3` sign-off |
+| Clock-pin slew at typical | at most 150 ps | 230 ps on 16 register clock pins | `close_3` sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.597 ns, 66 of 507 port registers (the seed and hit port banks) | `close_3` sign-off |
+| Static IR drop per rail | at most 3% | passes (ideal supplies on the TopMetal1 pins) | `close_3` sign-off |
+| DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | `close_3` sign-off |
+| Idle power against full load | at most 15% | 8.71% (5.09 against 58.36 mW, typical corner) | `scripts/check_idle_power.py` on `close_3` |
+| Hold buffers | under 8% of cell area | 2.33% | `scripts/check_hold_buffers.tcl` on `close_3` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.971 ns at slow, 0.854 ns at fast | `scripts/check_clock_tree.tcl` on `close_3` |
+| Register clock skew and insertion delay | reported | slow: skew 1.239 ns, insertion 5.758 ns; fast: 0.566 ns, 2.395 ns | `scripts/check_clock_tree.tcl` on `close_3` |
+| Scan shift through all nine chains | every chain | 8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`, all pass | `scripts/check_scan_shift.py` on `close_3` |
 | No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
-| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2) | project checks on `route_3` |
+| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2) | project checks on `close_3` |
 | Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50 | floorplan check |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
 | Line and branch coverage | 90% each | 99.6%, 98.4% | `signoff run`, coverage |
@@ -67,8 +67,8 @@ Closed:
 
 Open:
 
-- Timing closure of the frozen RTL. The post-route repair (`flow/eco_repair.tcl`, the last stage of
-  `make layout`) mends setup and hold on sign-off's parasitics; its run on `route_3` is not yet judged.
+- Timing closure of the frozen RTL: after post-route repair one setup endpoint (-0.012 ns) and one hold endpoint
+  (-0.005 ns) remain, and one SRAM data pin is over slew.
 - The clock tree of the two-level gating: one buffer with 16 sinks, 20 clock pins over 150 ps at typical, and
   port registers up to 0.59 ns from the mean arrival. The stock tree builder balances the gated branches with
   436 buffers and leaves these; the fix belongs in `flow/post_cts.tcl`.
