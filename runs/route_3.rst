@@ -161,3 +161,22 @@ The project's checks on ``close_3`` all pass: idle power 8.71% (5.086 against
 0.854 ns at fast, register skew 1.239 ns at slow and 0.566 ns at fast
 (insertion 5.758 and 2.395 ns), scan shift through all nine chains, reset X on
 the RTL and the routed netlist, no banned cell, no TopMetal2.
+
+Clock-net splits in the repair (close_4, failed)
+------------------------------------------------
+
+A trial step in the post-route repair split each clock net with more than eight
+loads, or with register clock pins over 0.19 ns at slow, by a copy of its driver
+beside the far half of the loads. On the routed database of ``route_3`` it split
+six nets, among them the 16-sink buffer and the branches of the SRAM
+read-pending flags::
+
+    clock split: clknet_0_u_roi_gen.half_clk, 16 loads, worst slew 0.000 ns, 8 moved to clkbuf_0_u_roi_gen.half_clk_split
+    clock split: clknet_2_3_1_clk_regs, 11 loads, worst slew 0.341 ns, 6 moved to clkbuf_2_3_1_clk_regs_split
+    clock split: 6 of 5358 clock nets split
+
+The run then stopped after detailed routing with "the repaired design has
+unrouted nets": the new nets were made before the incremental global route
+began, so they got no guides. The step is not in the flow. It belongs after
+the tree (``flow/post_cts.tcl``), where the router sees the new nets from the
+start.

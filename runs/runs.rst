@@ -112,3 +112,13 @@ made the run.
      - 0 (main deck)
      - 2.62 after routing
      - ``route_3.rst``
+   * - close_4
+     - trial on ``route_3``
+     - post-route repair with clock-net splits, failed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - unrouted nets
+     - 2.62 after routing
+     - ``route_3.rst``
