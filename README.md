@@ -69,9 +69,10 @@ Open:
 
 - Timing closure of the frozen RTL: after post-route repair one setup endpoint (-0.012 ns) and one hold endpoint
   (-0.005 ns) remain, and one SRAM data pin is over slew.
-- The clock tree of the two-level gating: one buffer with 16 sinks, 20 clock pins over 150 ps at typical, and
-  port registers up to 0.59 ns from the mean arrival. The stock tree builder balances the gated branches with
-  436 buffers and leaves these; the fix belongs in `flow/post_cts.tcl`.
+- The clock tree of the two-level gating: one buffer with 16 sinks, 16 register clock pins over 150 ps at
+  typical, and port registers up to 0.60 ns from the mean arrival. The stock tree builder balances the gated
+  branches with 436 buffers and leaves these. Splitting such nets inside the post-route repair left the new nets
+  unrouted (run `close_4`); the split belongs after the tree, in `flow/post_cts.tcl`.
 - `make signoff` has not yet run end to end in one go. Its stages ran separately in this pass: the flow to the
   routed database (`make routed`), the whole `signoff run`, and the post-route repair with the committed script.
 - The late kit update and its ECO.
