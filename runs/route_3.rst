@@ -2,7 +2,7 @@ Third pass: unit clock gates, the frozen RTL
 ============================================
 
 Run ``route_3``: the whole flow from synthesis with the unit clock gates that
-``close_1``'s idle power called for (seven threads), then a whole
+``close_1``'s idle power called for (``make routed FLOW_CORES=7``), then a whole
 ``signoff run`` (eight threads, ``--record``) and ``make check-project`` on the
 routed database, before post-route repair.
 
@@ -112,7 +112,10 @@ Post-route repair and whole sign-off (close_3)
 
 Run ``close_3``: ``flow/eco_repair.tcl`` at commit ``bf29999`` (the form that
 ``make layout`` runs) on the routed database of ``route_3``, timed on sign-off's
-extraction of it, then a whole ``signoff run`` (``--record``)::
+extraction of it, with six threads, then a whole ``signoff run``
+(``--record``). The steps are those of ``make closed``, run by hand with the
+thread counts given here; detailed routing depends on the thread count, so a
+rebuild at other counts gives a slightly different layout::
 
     worst slack max -0.300
     worst slack min -0.074
