@@ -33,15 +33,18 @@ names a test or run that does not exist yet.
      - Geometry RAM on the east edge, upper half of the band, pins facing
        south. ROI and clock pins below it.
      - Floorplan check script (macro places, orientations, pin sides),
-       placement picture in ``runs/``.
+       layout picture in ``runs/``.
    * - DR-3
      - SRAM address and data hold is 0.92 to 1.00 ns at slow, so an early
        clock of 0.5 to 0.8 ns leaves -0.1 to -0.4 ns after OCV on 368 pins.
      - serious
      - SRAM clocks early by at least 1.0 ns at slow after OCV. Plain buffers
        for the rest, no delay cells.
-     - *open*: sign-off hold at both corners, hold-buffer share script, SRAM
-       skew report.
+     - ``scripts/check_clock_tree.tcl`` on run ``close_3``: the SRAM clock
+       pins lead their driving registers by 1.971 ns at slow and 0.854 ns at
+       fast. Sign-off hold on ``close_3`` misses on one SRAM read flag by
+       0.005 ns (listed in ``signoff/pending``); hold buffers are 2.33% of the
+       cell area (``scripts/check_hold_buffers.tcl``).
    * - DR-4
      - Each delay cell needs four to seven buffers in the ECO, so a frozen
        design with 4% delay cells spends more than the 8% change budget.
