@@ -31,7 +31,7 @@ Figures come from run `close_3` (whole `signoff run` on the frozen RTL after pos
 | Slew, capacitance, fanout | kit and specification limits | 1 SRAM data pin over slew (0.606 ns against 0.595); one clock buffer drives 16 sinks against 8 | `close_3` sign-off |
 | Clock-pin slew at typical | at most 150 ps | 230 ps on 16 register clock pins | `close_3` sign-off |
 | Port registers near the mean clock arrival | within 0.5 ns | 0.597 ns, 66 of 507 port registers (the seed and hit port banks) | `close_3` sign-off |
-| Static IR drop per rail | at most 3% | passes (ideal supplies on the TopMetal1 pins) | `close_3` sign-off |
+| Static IR drop per rail | at most 3% | 0.19% (2.3 mV) on the worse rail, fed at the TopMetal1 pins, at 57.7 mW of workload power | `close_3` sign-off |
 | DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | `close_3` sign-off |
 | Idle power against full load | at most 15% | 8.71% (5.09 against 58.36 mW, typical corner) | `scripts/check_idle_power.py` on `close_3` |
 | Hold buffers | under 8% of cell area | 2.33% | `scripts/check_hold_buffers.tcl` on `close_3` |
