@@ -28,6 +28,7 @@ module drawknife_kf_tb;
   localparam logic [7:0] OP_READY = 8'h16;
   localparam logic [7:0] OP_MONITOR = 8'h17;
   localparam logic [7:0] OP_HIT_REPEAT = 8'h18;
+  localparam logic [7:0] OP_HIT_AFTER_REQUEST = 8'h19;
 
   localparam logic [1:0] ITEM_WORD = 2'd0;
   localparam logic [1:0] ITEM_PAUSE = 2'd1;
@@ -157,6 +158,8 @@ module drawknife_kf_tb;
   // STREAM STATE
   stream_item_t hit_queue[$];
   stream_item_t seed_queue[$];
+  stream_item_t request_hits[$];
+  int request_hit_delay = 0;
   bit stream_abort = 1'b0;
   longint hits_taken = 0;
   longint seeds_taken = 0;
@@ -485,6 +488,7 @@ module drawknife_kf_tb;
   // RESETS
   task automatic abort_streams();
     hit_queue.delete();
+    request_hits.delete();
     seed_queue.delete();
     stream_abort = 1'b1;
     rois_received = 0;
@@ -614,6 +618,16 @@ module drawknife_kf_tb;
     return item;
   endfunction
 
+  // HITS TIMED AGAINST A REGISTER ACCESS
+  // These hits wait for the next rising reg_req and enter the hit queue a set
+  // number of clk cycles later, so that their effect lands at a chosen point of
+  // the access. A sweep of the delay moves it across the cycle that the core samples.
+  task automatic release_request_hits();
+    @(posedge reg_req);
+    repeat (request_hit_delay) @(negedge clk);
+    while (request_hits.size() > 0) hit_queue.push_back(request_hits.pop_front());
+  endtask
+
   function automatic logic [31:0] swap_banks(logic [31:0] status);
     return {status[31:20], status[17:16], status[19:18], status[15:0]};
   endfunction
@@ -647,6 +661,11 @@ module drawknife_kf_tb;
         OP_PHASE: return;
         OP_WRITE: reg_write(arg, data);
         OP_READ: begin
+          if (request_hits.size() > 0) begin
+            fork
+              release_request_hits();
+            join_none
+          end
           reg_read(arg, rdata);
           // Which bank a bunch takes depends on release timing, so STATUS
           // reads may ask for the two bank fields as an unordered pair.
@@ -664,6 +683,10 @@ module drawknife_kf_tb;
         end
         OP_HIT: hit_queue.push_back(make_item(ITEM_WORD, flags, 0, word));
         OP_HIT_REPEAT: repeat (data) hit_queue.push_back(make_item(ITEM_WORD, flags, 0, word));
+        OP_HIT_AFTER_REQUEST: begin
+          request_hits.push_back(make_item(ITEM_WORD, flags, 0, word));
+          request_hit_delay = int'(arg);
+        end
         OP_SEED: seed_queue.push_back(make_item(ITEM_WORD, flags, 0, word));
         OP_ROI: expect_roi(word[47:0]);
         OP_HIT_PAUSE: hit_queue.push_back(make_item(ITEM_PAUSE, flags, 32'(arg), 64'h0));
