@@ -727,7 +727,52 @@ def det_fail():
             reload(tag, tracks=np.random.default_rng(trial), **sweep)
             tag += 1
     assert len(reciprocal_entries(session.block.trace)) == 64
+
+    # a saturation in the last layer's state update, which only the counters show
+    last_layer_saturation(session)
     return session.save()
+
+
+def last_layer_saturation(session):
+    """A seed whose cot theta is at the end of its range keeps X_T a few LSB below full
+    scale, so its one hit, on layer 0, saturates the state update.
+
+    After a flush the seed's bunch takes bank 0, and the next bunch leaves a hit at
+    the same layer-0 address of bank 1. Read together with the seed's hit, that word
+    would move it out of the window and the saturation would not be counted.
+    """
+    session.write(kf_model.CONTROL, 0)
+    session.poll(kf_model.STATUS, 0, 0x1)
+    seed = kf_model.pack_seed(40, 0, 8191, 0x4000, 0)
+    for address, data in detector.registers():
+        if address < kf_model.GEOMETRY_BASE or (geometry_word(address) >> 1) & 31 == eta_of(seed):
+            session.write(address, data)
+    session.write(kf_model.IDLE_TIMEOUT, 1000)
+    session.write(kf_model.CONTROL, 0x3)
+    session.poll(kf_model.STATUS, 0, 0xF0003)
+
+    def probe(events):
+        block = kf_model.Block(4)
+        block.registers = dict(session.block.registers)
+        block.geometry = list(session.block.geometry)
+        block.run(events + seeds_of([seed]) + [("idle",)])
+        return block
+
+    alone = probe([])
+    layer0 = alone.trace[-1]
+    centre_p = layer0["predicted"]["X_P"] & 0xFFFF
+    centre_z = layer0["predicted"]["X_Z"]
+    hit = kf_model.pack_hit(0, 40, centre_p, (centre_z - 30) & 0xFFFF)
+    shadow = kf_model.pack_hit(0, 41, centre_p | 0x0300, 0x0100)
+    assert (centre_p | 0x0300) - centre_p > layer0["bounds"]["half_p"]
+    found = probe(hits_of([hit]))
+    assert found.trace[-1]["found"]
+    assert found.counters["saturations"] == alone.counters["saturations"] + 1
+
+    session.traffic(hits_of([hit]) + seeds_of([seed]) + hits_of([shadow]) + [("idle",)])
+    assert [bank.tag for bank in session.block.banks] == [40, 41]
+    session.check()
+    session.counters()
 
 
 def reciprocal_entries(trace):
