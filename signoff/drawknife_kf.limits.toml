@@ -113,3 +113,9 @@ min = 687000
 figure = "seed_interval_column_cycles"
 value = "bench_seed_interval_cycles * bench_mac_columns"
 max = 384
+
+# Outline at RTL freeze: 2,577.60 x 1,731.24 um die, 54% utilization, aspect 1.50
+[[goal]]
+figure = "die_area_um2"
+min = 4462400
+max = 4462500
