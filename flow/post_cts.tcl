@@ -1,12 +1,19 @@
 # EARLY SRAM CLOCK BRANCH
 source $::env(FLOW_DIR)/sram_clock.tcl
 
+# CLOCK NET FANOUT
+source $::env(FLOW_DIR)/clock_repair.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean clock arrival, which exists only once the tree is built, so the SDC is read again
 # before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# CLOCK BALANCE AND SLEW
+source $::env(FLOW_DIR)/clock_balance.tcl
+clock_slew_repair $block $::env(CLOCK_SLEW_TARGET)
 source $::env(FLOW_DIR)/clock_report.tcl
 
 # TIMING REPAIR

@@ -1,9 +1,10 @@
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set corner_libs [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 # The SRAM early skew is the specification's only limit here, at the slow corner.
-set sram_limit [dict create slow 1.0 fast -]
+set sram_limit [dict create slow 1.0 typ - fast -]
 
 proc fail {name reason} {
   puts "CHECK $name - - FAIL ($reason)"
@@ -12,7 +13,7 @@ proc fail {name reason} {
 
 set check "sram_early_skew_${corner}_ns"
 if {![dict exists $corner_libs $corner]} {
-  fail $check "CHECK_CORNER is $corner, not slow or fast"
+  fail $check "CHECK_CORNER is $corner, not slow, typ or fast"
 }
 if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
   fail $check "no database: set CHECK_ODB to a readable .odb"
@@ -21,7 +22,8 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 
 # LIBRARIES AND DATABASE
 lassign [dict get $corner_libs $corner] cell_lib sram_corner
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_lib.lib
+# The standard cells are the flow platform's copies, which sign-off times with.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
@@ -89,6 +91,84 @@ foreach clock {clk reg_clk} {
 }
 lassign [summary $sram_pins] low mean high
 puts [format "  %s SRAM clock pins: latency min %.3f mean %.3f max %.3f ns" $corner $low $mean $high]
+
+# PORT REGISTERS
+# Registers that take an input port or drive an output port, against the mean arrival of all registers of the clock.
+set port_pins {}
+foreach start [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $start]
+  lappend port_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
+}
+foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $start is_register_clock]} {
+    lappend port_pins $start
+  }
+}
+set port_pins [lsort -unique $port_pins]
+set clk_pins [get_pins [all_registers -clock clk -edge_triggered -clock_pins]]
+set clk_pins [lmap pin $clk_pins { expr {[lsearch -exact $sram_pins $pin] >= 0 ? [continue] : $pin} }]
+lassign [summary $clk_pins] - clk_mean -
+set spread 0.0
+set spread_pin ""
+foreach pin $port_pins {
+  if {[lsearch -exact $clk_pins $pin] < 0} {
+    continue
+  }
+  set offset [expr {abs([arrival $pin max] - $clk_mean)}]
+  if {$offset > $spread} {
+    set spread $offset
+    set spread_pin [get_full_name $pin]
+  }
+}
+puts [format "  %s clk port registers: %d, farthest %.3f ns from the mean arrival %.3f ns (%s)" \
+  $corner [llength $port_pins] $spread $clk_mean $spread_pin]
+
+# TREE FANOUT AND SLEW
+# The tree is traced from each clock port through buffers, inverters and clock gates. Fanout counts the input pins
+# on each net of the tree; slew is the worst transition at any input pin of the tree, clock pins included.
+set block [ord::get_db_block]
+set worst_fanout 0
+set worst_fanout_net ""
+set tree_pins {}
+foreach port_name {clk reg_clk} {
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$loads > $worst_fanout} {
+      set worst_fanout $loads
+      set worst_fanout_net [$net getName]
+    }
+  }
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach name $tree_pins {
+  set pin [get_pins $name]
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && [string is double $slew] && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $name
+  }
+}
+puts [format "  %s tree: %d pins, worst fanout %d (%s), worst slew %.3f ns (%s)" $corner [llength $tree_pins] \
+  $worst_fanout $worst_fanout_net $worst_slew $worst_slew_pin]
 
 # SRAM EARLY SKEW
 # For each SRAM, the earliest clock arrival among the registers that drive its inputs, less the SRAM's latest clock

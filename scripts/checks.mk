@@ -36,13 +36,15 @@ check-banned-cells:
 	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_banned_cells.tcl
 
 # CLOCK TREE
-# Both corners always run, and the target fails if either does.
+# All three corners always run, and the target fails if any does.
 check-clock-tree:
 	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=slow CHECK_SPEF_SLOW=$(CHECK_PARASITICS)/slow_1p08V_125C.spef \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; slow=$$?; \
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=typ CHECK_SPEF_TYP=$(CHECK_PARASITICS)/typ_1p20V_25C.spef \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; typ=$$?; \
 	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=fast CHECK_SPEF_FAST=$(CHECK_PARASITICS)/fast_1p32V_m40C.spef \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; fast=$$?; \
-	test $$slow -eq 0 -a $$fast -eq 0
+	test $$slow -eq 0 -a $$typ -eq 0 -a $$fast -eq 0
 
 # LAYOUT AND POWER
 check-tm2-spacing:
