@@ -163,84 +163,274 @@ A geometry RAM access waits at most eight ``clk`` cycles for a free cycle.
 Register map
 ~~~~~~~~~~~~
 
-.. list-table::
+Every register is in the ``clk`` domain. Access is RW (read and write), RO
+(read only) or W1 (writing 1 starts the action once, and the bit reads 0).
+Reset values are those after a core reset, which clears every register but the
+geometry RAM. A register-port reset leaves them alone.
+
+.. list-table:: Registers
    :header-rows: 1
 
    * - Address
      - Name
      - Access
      - Reset
-     - Fields
    * - 0x0000
      - ``ID``
-     - R
-     - 0x4B46_01xx
-     - 31:16 0x4B46, 15:8 version 1, 7:0 ``MAC_COLUMNS``
+     - RO
+     - 0x4B46_0100 + ``MAC_COLUMNS`` (0x4B46_0104 as built)
    * - 0x0004
      - ``CONTROL``
-     - RW
-     - 0
-     - 0 ``enable``; 1 ``flush`` (write 1, reads 0); 2 ``clear_counters``
-       (write 1, reads 0)
+     - RW, W1
+     - 0x0000_0000
    * - 0x0008
      - ``STATUS``
-     - R
-     - 0
-     - 0 ``busy`` (a context busy or a seed held); 1 ``flush_pending``;
-       15:8 busy contexts; 17:16 bank 0 state; 19:18 bank 1 state (0 free,
-       1 filling, 2 closed)
+     - RO
+     - 0x0000_0000
    * - 0x0010
      - ``IDLE_TIMEOUT``
      - RW
-     - 256
-     - 15:0 cycles
+     - 0x0000_0100
    * - 0x0014
      - ``DET_FLOOR``
      - RW
-     - 0
-     - 31:0 signed
+     - 0x0000_0000
    * - 0x0018
      - ``N_SIGMA``
      - RW
-     - 0x3030
-     - 7:0 ``N_SIGMA_P``, 15:8 ``N_SIGMA_Z``, Q4.4
+     - 0x0000_3030
    * - 0x001C
      - ``H_LIMIT_P``
      - RW
      - 0x07FF_0001
-     - 10:0 ``H_MIN_P``, 26:16 ``H_MAX_P``, azimuth LSB
    * - 0x0020
      - ``H_LIMIT_Z``
      - RW
      - 0x07FF_0001
-     - 10:0 ``H_MIN_Z``, 26:16 ``H_MAX_Z``, z LSB
    * - 0x0040 + 4 l
-     - ``MEAS_VAR[l]``
+     - ``MEAS_VAR[l]``, l = 0 to 3
      - RW
-     - 0
-     - 15:0 ``MEAS_P``, 31:16 ``MEAS_Z`` for layer l (0 to 3), in the formats
-       of ``C_PP`` and ``C_ZZ``
+     - 0x0000_0000
    * - 0x0080 + 4 i
-     - ``INIT_COV[i]``
+     - ``INIT_COV[i]``, i = 0 to 9
      - RW
-     - 0
-     - 15:0 entry i of the initial covariance (PP, PZ, PK, PT, ZZ, ZK, ZT, KK,
-       KT, TT for i = 0 to 9)
+     - 0x0000_0000
    * - 0x0100 + 4 k
-     - counters
-     - R
-     - 0
-     - 15:0 counter k, in the order of the specification's counter table
-       (``seeds_accepted`` is k = 0, ``variance_floor`` k = 9)
-   * - 0x1000 to 0x13FC
-     - geometry RAM
+     - counter k, k = 0 to 9
+     - RO
+     - 0x0000_0000
+   * - 0x1000 + 4 w
+     - geometry RAM word w, w = 0 to 255
      - RW
-     - none
-     - word ``(address - 0x1000) / 4``
+     - none, kept through both resets
 
-Other addresses read as 0, and writes to them or to read-only registers are
-ignored. A write to a 16-bit or narrower field ignores the other bits, which
-read as 0.
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ``ID``
+     - 31:16
+     -
+     - RO
+     - 0x4B46
+     - block code
+   * -
+     - 15:8
+     -
+     - RO
+     - 0x01
+     - version
+   * -
+     - 7:0
+     - ``MAC_COLUMNS``
+     - RO
+     - 4
+     - multiply-accumulate columns of this build
+   * - ``CONTROL``
+     - 0
+     - ``enable``
+     - RW
+     - 0
+     - while 0, ``seed_ready`` and ``hit_ready`` stay low
+   * -
+     - 1
+     - ``flush``
+     - W1
+     - 0
+     - frees both banks and clears the tag history once the block is quiet
+   * -
+     - 2
+     - ``clear_counters``
+     - W1
+     - 0
+     - clears the ten counters
+   * - ``STATUS``
+     - 0
+     - ``busy``
+     - RO
+     - 0
+     - a context is busy, or a seed is in the seed stage or its load register
+   * -
+     - 1
+     - ``flush_pending``
+     - RO
+     - 0
+     - a flush waits for the block to become quiet
+   * -
+     - 15:8
+     - contexts busy
+     - RO
+     - 0
+     - bit 8 + c for context c
+   * -
+     - 17:16
+     - bank 0 state
+     - RO
+     - 0
+     - north bank: 0 free, 1 filling, 2 closed
+   * -
+     - 19:18
+     - bank 1 state
+     - RO
+     - 0
+     - south bank, coded as bank 0
+   * - ``IDLE_TIMEOUT``
+     - 15:0
+     -
+     - RW
+     - 256
+     - ``clk`` cycles without a hit that close a bunch
+   * - ``DET_FLOOR``
+     - 31:0
+     -
+     - RW
+     - 0
+     - determinant floor, signed
+   * - ``N_SIGMA``
+     - 7:0
+     - ``N_SIGMA_P``
+     - RW
+     - 0x30
+     - azimuth window in sigmas, Q4.4
+   * -
+     - 15:8
+     - ``N_SIGMA_Z``
+     - RW
+     - 0x30
+     - z window in sigmas, Q4.4
+   * - ``H_LIMIT_P``
+     - 10:0
+     - ``H_MIN_P``
+     - RW
+     - 1
+     - least azimuth half-width, azimuth LSB
+   * -
+     - 26:16
+     - ``H_MAX_P``
+     - RW
+     - 2047
+     - largest azimuth half-width, azimuth LSB
+   * - ``H_LIMIT_Z``
+     - 10:0
+     - ``H_MIN_Z``
+     - RW
+     - 1
+     - least z half-width, z LSB
+   * -
+     - 26:16
+     - ``H_MAX_Z``
+     - RW
+     - 2047
+     - largest z half-width, z LSB
+   * - ``MEAS_VAR[l]``
+     - 15:0
+     - ``MEAS_P``
+     - RW
+     - 0
+     - azimuth measurement variance of layer l, format of ``C_PP``
+   * -
+     - 31:16
+     - ``MEAS_Z``
+     - RW
+     - 0
+     - z measurement variance of layer l, format of ``C_ZZ``
+   * - ``INIT_COV[i]``
+     - 15:0
+     -
+     - RW
+     - 0
+     - initial covariance entry i: PP, PZ, PK, PT, ZZ, ZK, ZT, KK, KT, TT for
+       i = 0 to 9
+   * - counter k
+     - 15:0
+     -
+     - RO
+     - 0
+     - event count, stops at 65535
+   * - geometry RAM
+     - 31:0
+     -
+     - RW
+     -
+     - word w = ``{layer, eta, word}``, as the specification's geometry words
+       give it
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - k
+     - Counter
+   * - 0x0100
+     - 0
+     - ``seeds_accepted``
+   * - 0x0104
+     - 1
+     - ``seeds_dropped``
+   * - 0x0108
+     - 2
+     - ``hits_stored``
+   * - 0x010C
+     - 3
+     - ``hits_late``
+   * - 0x0110
+     - 4
+     - ``hits_bin_full``
+   * - 0x0114
+     - 5
+     - ``rois_emitted``
+   * - 0x0118
+     - 6
+     - ``det_fail``
+   * - 0x011C
+     - 7
+     - ``search_cut``
+   * - 0x0120
+     - 8
+     - ``saturations``
+   * - 0x0124
+     - 9
+     - ``variance_floor``
+
+Address bits 15:2 are decoded in full. Other addresses, 0x000C among them, read
+as 0, and writes to them or to read-only registers are ignored. Bits outside
+the fields are ignored on a write and read as 0.
+
+Every write to ``CONTROL`` loads ``enable`` from bit 0, so a write that sets
+``flush`` or ``clear_counters`` carries the ``enable`` wanted with it (0x3
+flushes and keeps the block enabled, 0x2 flushes and disables it). ``STATUS``
+is sampled in one ``clk`` cycle of the read access. Counters are cleared by
+``clear_counters`` and by a core reset, and a counter that sees several events
+in one cycle (``search_cut``, ``saturations``, ``variance_floor``) adds them
+all.
+
+The geometry RAM is not cleared by either reset. Its contents are undefined at
+power-up and must be loaded before the first ``enable``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,329 @@
+Drawknife-KF integration notes
+==============================
+
+Drawknife-KF is one flat hard block on IHP SG13G2, 2,577.60 um wide and
+1,731.24 um high, with a core inset by 9.60 um on the west and east sides and
+11.34 um on the south and north sides. Its signals route on Metal1 to Metal5,
+and its power grid uses Metal5 and TopMetal1. The TopMetal1 straps are the
+block's supply pins. TopMetal2 is left to the chip. The block runs on two
+asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
+
+These notes give what the chip needs to place, power, clock, reset and test the
+block. What is seen at the ports and registers is given in *Drawknife-KF
+interface*. The block is not signed off yet, and every figure below names the
+run it comes from. Runs ``route_3`` (routed layout) and ``close_3`` (the same
+layout after post-route repair) are recorded with the project's runs.
+
+Layers and keep-out
+-------------------
+
+* Metal1 to TopMetal1 over the block belong to the block. The chip routes
+  nothing over it below TopMetal2.
+* Nothing of the block is drawn on TopMetal2 (no shape in the final layout of
+  ``close_3``). The chip may strap and route TopMetal2 anywhere over the block.
+* The kit's rule TM2.bR applies to the chip's TopMetal2 over the block, straps
+  and rings included: two lines keep 5 um apart where one is wider than 5 um
+  and they run side by side for more than 50 um.
+* Signal pins stand on the die edge, on Metal4 on the north and south sides and
+  on Metal3 on the east and west sides. Their order and offsets are given
+  below under Pin order.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+joins ``VDD`` inside the block. The block is timed at 1.08 V (slow) and
+1.32 V (fast), and its power and IR drop are taken at 1.20 V (typical).
+
+Supply pins
+~~~~~~~~~~~
+
+The pins are the TopMetal1 straps of the block's grid, 6.0 um wide and upright
+across the whole core, from about 11.1 um to 1,720.1 um above the die's south
+edge. Each net has a strap every 75.6 um, and the two nets alternate 37.8 um
+apart.
+
+.. list-table:: TopMetal1 supply pins (x of the strap centre, from the die's west edge)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First (um)
+     - Last (um)
+     - Centres (um)
+   * - ``VSS``
+     - 34
+     - 28.50
+     - 2,523.30
+     - 28.50 + 75.6 n, n = 0 to 33
+   * - ``VDD``
+     - 34
+     - 66.30
+     - 2,561.10
+     - 66.30 + 75.6 n, n = 0 to 33
+
+The positions follow from the grid settings (first strap 18.9 um inside the
+core's west edge), and they match the pins of a placed database built from the
+same settings.
+
+Hook-up
+~~~~~~~
+
+The chip's ``VDD`` and ``VSS`` straps on TopMetal2 run east to west over the
+block and drop TopVia2 onto every TopMetal1 strap of their own net that they
+cross. Along each TopMetal1 strap, the crossings must be at most 200 um apart.
+That is the feed pitch of the specification's estimate (*Drawknife-KF
+specification*, Power grid), which puts the drop along a TopMetal1 strap fed
+every 200 um under 0.03 mV at an assumed 100 mW.
+
+Sign-off measured the static drop with each net fed over its TopMetal1 pins,
+since its configuration sets no separate feed points. We have not run an
+analysis with feeds at a 200 um pitch.
+
+.. list-table:: Power figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static IR drop, worse rail, typical corner
+     - 0.19% (2.3 mV)
+     - ``close_3``
+   * - Power of the workload run, typical corner
+     - 57.7 mW
+     - ``close_3``
+   * - Standard-cell power, idle against full load
+     - 5.09 against 58.36 mW (8.71%)
+     - ``close_3``
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is a static drop of at most 3% of the supply on
+each rail, from the block's TopMetal1 pins to its cells, and that is the
+block's share of the chip's IR budget. The drop of the chip's grid down to the
+pins adds to it, so the chip's budget must hold both. The specification gives
+no figure for the chip's part or for the total.
+
+Clocks
+------
+
+``clk`` has a period of 8.51 ns and ``reg_clk`` of 25 ns, and the two are
+asynchronous. Every path between them runs through the register port's
+synchronizers or held registers. Setup uncertainty is 0.26 ns and hold
+uncertainty 0.05 ns, with 5% early and late derates on cells and wires. In
+scan shift both clocks run at 40 ns (25 MHz).
+
+Each clock pin feeds a tree of its own inside the block. The port budgets
+below count from the mean clock arrival at the block's registers, not from the
+pin, so the chip's tree treats each clock pin as a sink with the block's
+insertion delay. The budgets assume that the chip's registers on the other
+side of an interface see their clock edge at the block's mean register
+arrival.
+
+.. list-table:: Clock arrival at the block's registers, from the clock pin (ns)
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Run
+   * - ``clk``
+     - slow
+     - 4.519
+     - 4.766
+     - 5.758
+     - ``close_3``; mean from the ``route_3`` sign-off
+   * - ``clk``
+     - fast
+     - 1.829
+     - not recorded
+     - 2.395
+     - ``close_3``
+   * - ``reg_clk``
+     - slow
+     - 0.604
+     - 0.613
+     - 0.623
+     - ``close_1``
+   * - ``reg_clk``
+     - fast
+     - 0.240
+     - 0.245
+     - 0.249
+     - ``close_1``
+
+The earliest arrival is the latest less the register skew that the clock-tree
+report gives (1.239 ns at slow and 0.566 ns at fast on ``close_3``). The
+post-route repair of ``close_3`` leaves clock nets alone, so its tree is that
+of ``route_3``. The ``reg_clk`` figures come from the earlier layout
+``close_1`` and were not recorded for ``close_3``. The SRAM clock pins hang on
+an early branch of the ``clk`` tree and are left out of the table.
+
+Note that at the slow corner 66 of the 507 port registers (the seed and hit
+port banks) are clocked up to 0.597 ns from the mean on ``close_3``, where
+sign-off allows 0.5 ns. This is an open item of the block.
+
+Port budgets
+------------
+
+Each interface's budget is the time outside the block, counted from the mean
+clock arrival at the block's registers. It applies in both directions, so the
+ready signal that leaves the block has the budget of the data that enters it.
+The minimum delays are 0.0 ns, so the chip must not change an input before the
+block's mean clock arrival.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Budget in and out (ns)
+   * - hit input (west)
+     - ``hit_valid``, ``hit_data``
+     - ``hit_ready``
+     - ``clk``
+     - 3.4
+   * - seed input (north)
+     - ``seed_valid``, ``seed_data``
+     - ``seed_ready``
+     - ``clk``
+     - 4.3
+   * - ROI output (east)
+     - ``roi_ready``
+     - ``roi_valid``, ``roi_data``
+     - ``clk``
+     - 3.8
+   * - register port (south)
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 12.5
+
+* Inputs are timed as driven by ``sg13g2_buf_2``. Outputs are timed into
+  20 fF, and ``seed_ready`` into 50 fF. A weaker driver or a larger load comes
+  out of the chip's share.
+* Every data port has a register at the pin, except ``roi_ready``, which pops
+  the ROI FIFO in its own cycle inside its 3.8 ns.
+* ``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
+  ``scan_in`` and ``scan_out`` then carry no data, and their paths are bounded
+  to one core period.
+* ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths from the pin to the
+  registers are bounded to one core period, with no hold check.
+* In scan shift, every port has 16.0 ns in and out (40% of the 40 ns shift
+  period), against ``clk`` for the core ports and chains 0 to 7 and against
+  ``reg_clk`` for the register port and chain 8.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Either may be asserted alone, at any
+time, or both together, and no order between them is required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - In the other clock
+     - Clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles (136 ns)
+     - at least 6 ``reg_clk`` cycles
+     - contexts, seed stage, banks, ROI FIFO, constants and counters; the SRAM
+       contents are kept
+   * - ``reg_rst_n``
+     - 16 ``reg_clk`` cycles (400 ns)
+     - at least 47 ``clk`` cycles
+     - the register port's side of the handshake; an access that the core has
+       taken completes once, and its result is not reported
+
+* The lengths count cycles of running clocks, because they must cover the
+  longest register access in progress and the release through the
+  synchronizers (*Drawknife-KF specification*, Resets).
+* After ``rst_n`` the constants are back at their reset values and ``enable``
+  is 0, so ``hit_ready`` and ``seed_ready`` stay low until software has loaded
+  the constants again and set ``enable``. The geometry RAM keeps its words.
+* ``reg_rst_n`` alone leaves the constants and ``enable`` as they were.
+* With ``test_mode`` high the flops take the resets straight from the pins, and
+  both resets are held high while shifting.
+
+Start-up and fills
+------------------
+
+After both resets, software loads the constants and the geometry RAM with
+``enable`` at 0 and then writes ``CONTROL`` = 1:
+
+* ``MEAS_VAR``, ``INIT_COV``, ``N_SIGMA``, ``H_LIMIT_P``, ``H_LIMIT_Z`` and
+  ``DET_FLOOR``, and ``IDLE_TIMEOUT`` where its reset value of 256 does not fit,
+* all 256 words of the geometry RAM, whose contents are undefined at power-up.
+
+To change a constant later, software clears ``enable``, waits until
+``STATUS.busy`` reads 0, writes the constant and sets ``enable`` again.
+
+While running, the hit link stalls when the seeds lag the hits by two bunches,
+and ``hit_ready`` stays low until a seed of a later bunch is presented. The seed
+link must therefore keep up with the hit link on average, and each stream must
+deliver its bunches in tag order.
+
+Between fills, when the links pause for 31 bunch periods or more, the 6-bit
+bunch tags can wrap. Software then writes ``CONTROL`` = 0x3 (``flush`` with
+``enable`` kept at 1) before either link restarts. The flush waits until no
+context is busy and the seed stage is empty, and ``STATUS.flush_pending``
+reads 1 until it has acted.
+
+Scan
+----
+
+Every flop is a scan flop. The flow stitches nine chains after global
+placement: chains 0 to 7 on ``clk`` and chain 8 on ``reg_clk``. The flops of
+each clock are ordered along a serpentine through the placement and cut into
+chains of nearly equal length, and no chain ends on a synchronizer's first stage. The
+flow writes the order of every chain into its reports (``scan_chains.txt``).
+The lengths follow the layout, so the test patterns must be built from the
+layout that is delivered.
+
+.. list-table:: Chain lengths (flops)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Run
+   * - 0 to 6
+     - ``clk``
+     - 1,722
+     - ``route_3``
+   * - 7
+     - ``clk``
+     - 1,723
+     - ``route_3``
+   * - 8
+     - ``reg_clk``
+     - 133
+     - ``route_3``
+
+To shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and both resets
+high, and runs both clocks at 40 ns (25 MHz). ``scan_en`` opens every clock
+gate. The chains never cross between the clocks, so the two clocks need no
+alignment. The project's shift simulation on the routed netlist of ``close_3``
+passes all nine chains. Only functional mode and scan shift are constrained,
+and capture is not timed.
+
+Pin order
+---------
+
+Pins stand in four groups: the seed input in the opening east of the north
+SRAM strip, the register port and the test pins in the opening east of the
+south strip, ``clk``, ``rst_n`` and the ROI output on the east edge below the
+geometry RAM, and the hit input at the middle of the west edge. The tables are
+written from the committed pin order with the arithmetic of the flow's pin
+placement, and they match the pin boxes of a placed database built from the
+same settings.
+
+.. include:: pin_order_table.rst
