@@ -5,6 +5,7 @@ CONFIG = signoff/drawknife_kf.toml
 JOBS ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 .PHONY: ci ci-function ci-flow layout test model-test cases sequence bench mutants early signoff clean
