@@ -57,6 +57,62 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# SLEW AND CAPACITANCE ON EXTRACTED WIRES
+# A pin over its slew or capacitance limit on the extracted wires gets a stronger driver, one drive step at a time.
+# On run close_3 an SRAM data pin passed the placement estimate with the repair's margin and missed on extraction.
+proc limit_violators {} {
+  set report $::env(OBJECTS_DIR)/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> stem drive]} {
+    return ""
+  }
+  foreach step {2 4 8} {
+    set candidate ${stem}_[expr {$drive * $step}]
+    if {$candidate in $::env(DONT_USE_CELLS)} {
+      continue
+    }
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [stronger_master [get_property $inst ref_name]]
+      if {$master ne ""} {
+        puts "limit repair: [get_full_name $inst] [get_property $inst ref_name] -> $master for $name"
+        replace_cell $inst $master
+        incr resized
+      }
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # BUFFERING ON THE PLACEMENT ESTIMATE
 # The resizer cannot mix extracted and estimated wires (EST-0104), and nets that it splits or creates have no
 # extracted wires. Slew, capacitance and the remaining setup buffering therefore run on an estimate, with margins.
