@@ -818,6 +818,37 @@ of rows along each strip's pin edge and under the geometry RAM, so every pin can
 turn out on its own track before it meets a cell. The read-data flops are placed
 on the first rows outside it. The gaps between macros in a strip hold no rows.
 
+Placement against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/placement_units.png`` colours the placed design of the frozen RTL by
+unit (``scripts/save_unit_picture.py``, which also prints each unit's box and
+centroid). Set beside the plan, it shows:
+
+* The hit writer and the occupancy counters sit at the west, in front of the
+  hit pins, so the counters of layers 2 and 3 lie 700 to 1,000 um west of
+  their own macros. Every read-data flop lies within 33 to 44 um (mean) of its
+  macro's pin edge.
+* Lane 0 takes the west halves of the strips and lane 1 the east halves, and
+  the placer also splits them by height: lane 0 leans north toward the
+  contexts, lane 1 south toward the ROI generator. Each lane is therefore about
+  1,000 um from the far bank of its layers.
+* The eight contexts, interleaved word by word (centroids within 20 um of each
+  other), fill the north half of the band east of x = 780 um around the seed
+  stage and the geometry RAM. The operand select sits at the band's centre
+  with columns 0, 2 and 3 just south-east of it. Column 1 lies about 500 um
+  further west.
+* The inversion unit takes the south-east and reaches into the south opening,
+  the ROI generator the east edge below the geometry RAM, and the register
+  core lies between the two.
+
+On the placed database with ideal clocks, no path that crosses units is short
+because a unit is spread: the seed stage to ``hit_ready`` keeps +0.373 ns on a
+1,500 um run that the pin plan sets, paths into column 1 +1.09 ns, the hit
+buffers to the lanes +0.60 ns and the inversion unit to the contexts +1.09 ns.
+We therefore set no region. The routed design's worst paths are discussed with
+each run in ``runs/``.
+
 Power grid
 ~~~~~~~~~~
 
@@ -959,16 +990,86 @@ Every flop is a scan flop. Nine chains are stitched by the flow: chains 0 to 7
 on ``clk`` and chain 8 on ``reg_clk``. No chain ends on a synchronizer's first
 stage.
 
-The SRAMs' clock pins are driven early, by at least 1.0 ns at the slow corner
-after OCV, because their address and data hold is 0.92 to 1.00 ns there. Each
-SRAM's clock gate is taken off the clock net before the tree is built and
-placed beside the macro's clock pin. The nine gates then hang on a branch of
-their own: a root buffer at the clock port, repeaters every 600 um, a trunk
-buffer at the middle of the SRAM columns and one buffer for each column, all
-of drive 8 or less. The branch has five or six stages where the register tree
-has about twenty, including the buffers that balance the gated branches. The
-same lead gives the read paths their time back. Read data is captured in flops
-beside each macro's pin edge.
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree reaches 13,777 register clock pins and 405 clock gates from
+the clock pin on the east edge, and the nine SRAM gates hang on a branch of
+their own. The kit allows eight sinks on every net of the tree, so the
+registers need five levels of fanout (8^5 = 32,768) below the two gate levels,
+and the engine's unit gate, whose subtree is the deepest, lies about 1.0 mm
+from the pin.
+
+Trunks and long branches are buffered with ``sg13g2_buf_8``. Their spacing
+comes from the flow's clock wire (2.49 ohm/um and 0.145 fF/um, an average of
+Metal2 to Metal5). A chain of drive-8 buffers on that wire gives, at the slow
+corner:
+
+.. list-table:: Drive-8 repeater chain on the clock wire, slow corner
+   :header-rows: 1
+
+   * - Spacing (um)
+     - 100
+     - 200
+     - 300
+     - 400
+     - 600
+     - 800
+   * - Delay (ns/mm)
+     - 1.18
+     - 0.69
+     - 0.54
+     - 0.47
+     - 0.43
+     - 0.43
+   * - Slew at the next buffer (ns)
+     - 0.04
+     - 0.05
+     - 0.07
+     - 0.09
+     - 0.16
+     - 0.25
+
+We buffer every 400 um. That is within 10% of the best delay per mm, and its
+slew of 0.09 ns at slow (0.08 ns at typical) leaves room under the 150 ps
+limit at typical for the leaf nets. The tree builder's spacing in earlier
+runs, 100 um, cost about 1 ns of insertion across this die.
+
+The budget at the slow corner, with a drive-8 stage at about 0.22 ns and a
+clock gate at about 0.3 ns, is:
+
+* Five fanout levels, three trunk stages and two gates give at least 2.4 ns.
+  The tree as built reaches its earliest register at 3.7 ns: 1.5 ns from the
+  pin to the engine's unit gate, 1.3 ns across the engine's subtree to its bank
+  gates (five stages of branching over 1.5 mm) and 0.9 ns through a bank gate
+  and the leaf levels.
+* Every other branch is shallower and is delayed to match it, so insertion is
+  3.7 to 4.6 ns with a mean of 4.2 ns. The tree builder delays branches with
+  chains of buffers and overshoots by up to 0.6 ns, so the flow connects every
+  branch that hangs from such a chain and arrives more than 0.1 ns after the
+  mean higher up its chain (``flow/clock_balance.tcl``). That leaves a skew of
+  0.9 ns at slow and 0.45 ns at fast, which setup and hold repair absorb.
+* The registers on port paths must lie within 0.5 ns of the mean at every
+  corner. The balance brings them within 0.35 ns at slow on the placed design.
+* A net of the tree with more than eight sinks gets a copy of its driver beside
+  the farther half of its sinks, and a leaf buffer whose sinks see more than
+  0.19 ns at slow (about 0.13 ns at typical) is made stronger
+  (``flow/clock_repair.tcl``).
+
+The SRAMs' clock pins are driven early. The lower bound on the lead over the
+registers that drive their inputs is 1.0 ns at the slow corner after OCV,
+because the address, mask and data hold there is up to 0.91 ns. The upper
+bound comes from the inputs' setup: a register's clock-to-output and wire, up
+to 0.97 ns of setup (the enables) and the 0.26 ns setup uncertainty must fit
+into the period less the lead. The same lead gives the read paths their time
+back, since the macro's access is up to 6.5 ns at slow. Each SRAM's clock gate
+is taken off the clock net before the tree is built and placed beside the
+macro's clock pin. The nine gates then hang on a branch of their own: a root
+buffer at the clock port, repeaters every 600 um, a trunk buffer at the middle
+of the SRAM columns and one buffer for each column, all of drive 8 or less.
+The branch reaches the SRAM clock pins at 2.1 to 2.3 ns at slow, against the
+registers' 3.7 to 4.6 ns. Read data is captured in flops beside each macro's
+pin edge.
 
 Internal interfaces
 -------------------
