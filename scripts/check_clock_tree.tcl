@@ -125,7 +125,8 @@ puts [format "  %s clk port registers: %d, farthest %.3f ns from the mean arriva
 
 # TREE FANOUT AND SLEW
 # The tree is traced from each clock port through buffers, inverters and clock gates. Fanout counts the input pins
-# on each net of the tree; slew is the worst transition at any input pin of the tree, clock pins included.
+# on each net of the tree, antenna diodes aside; slew is the worst transition at any input pin of the tree, clock
+# pins included.
 set block [ord::get_db_block]
 set worst_fanout 0
 set worst_fanout_net ""
@@ -136,11 +137,11 @@ foreach port_name {clk reg_clk} {
     set queue [lassign $queue net]
     set loads 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
         continue
       }
       incr loads
-      set inst [$iterm getInst]
       lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
