@@ -3,14 +3,16 @@
 # Each round times the layout on sign-off's own extraction. Once slack and electrical pass, the loop stops;
 # otherwise flow/eco_repair.tcl repairs on that extraction and routes the touched nets again. The last layout goes
 # on to the final report and GDS whatever the outcome, and sign-off then judges it.
-# Arguments: sign-off configuration, routed results folder, closed results folder, work folder, rounds.
+# Arguments: sign-off configuration, routed results folder, repaired results folder, work folder, rounds. The
+# environment gives the flow's make command for the repaired variant (ORFS_REPAIR) and any -D settings of the
+# configuration (SIGNOFF_VARS).
 set -e
 config=$1
 results=$2
 closed=$3
 work=$4
 rounds=$5
-: "${SIGNOFF:=signoff}" "${JOBS:=8}" "${ORFS_CLOSED:?}"
+: "${SIGNOFF:=signoff}" "${JOBS:=8}" "${ORFS_REPAIR:?}" "${SIGNOFF_VARS:=}"
 
 rm -rf "$closed" "$work"
 mkdir -p "$closed" "$work"
@@ -22,8 +24,8 @@ round=0
 while :; do
   timing=$work/timing_$round
   status=0
-  $SIGNOFF run "$config" -j "$JOBS" -D results="$current" --only parasitics,slack,electrical --out "$timing" \
-    > "$work/timing_$round.log" 2>&1 || status=$?
+  $SIGNOFF run "$config" -j "$JOBS" $SIGNOFF_VARS -D results="$current" --only parasitics,slack,electrical \
+    --out "$timing" > "$work/timing_$round.log" 2>&1 || status=$?
   tail -n 12 "$work/timing_$round.log"
   if [ "$status" -gt 1 ]; then
     echo "post-route repair: sign-off could not time round $round"
@@ -40,7 +42,7 @@ while :; do
 
   round=$((round + 1))
   cp "$current/6_final.odb" "$closed/6_0_routed.odb"
-  $ORFS_CLOSED run RUN_SCRIPT="$PWD/flow/eco_repair.tcl" RUN_LOG_NAME_STEM="6_0_repair_$round" \
+  $ORFS_REPAIR run RUN_SCRIPT="$PWD/flow/eco_repair.tcl" RUN_LOG_NAME_STEM="6_0_repair_$round" \
     ECO_PARASITICS="$timing/parasitics"
   mkdir -p "$work/round_$round"
   cp "$closed/6_1_fill.odb" "$work/round_$round/6_final.odb"

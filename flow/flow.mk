@@ -33,7 +33,7 @@ routed:
 CLOSE_ROUNDS = 3
 CLOSE_WORK = $(FLOW_WORK)/close
 closed: routed
-	SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_CLOSED="$(ORFS_CLOSED)" \
+	SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_REPAIR="$(ORFS_CLOSED)" \
 	  flow/close_loop.sh $(CONFIG) $(FLOW_RESULTS) $(CLOSED_RESULTS) $(CLOSE_WORK) $(CLOSE_ROUNDS)
 	$(ORFS_CLOSED) do-6_final.sdc do-6_report do-gds
 
