@@ -122,3 +122,43 @@ made the run.
      - unrouted nets
      - 2.62 after routing
      - ``route_3.rst``
+   * - rebuild_3
+     - ``8ee5e6a``
+     - GDS, sign-off timing only (seven threads)
+     - -0.300
+     - -2.248
+     - -0.074 (fast), 11 endpoints
+     - 0
+     - not run
+     - 2.62 after routing
+     - ``route_5.rst`` (the same figures as ``route_3``)
+   * - route_4
+     - trial t1 settings, fanout split and slew sizing
+     - stopped in global routing, replaced by ``route_5``
+     - not judged
+     - not judged
+     - not judged
+     - not reached
+     - not run
+     - 2.36 before the tree
+     - ``route_5.rst``
+   * - route_5
+     - ``1690221`` on ``rebuild_3``'s placement
+     - GDS, sign-off timing before repair
+     - -0.578
+     - -1.972
+     - -0.108 (fast), 30 endpoints; 3,033 hold buffers at the tree stage
+     - 0
+     - 0 router markers
+     - 2.36 before the tree
+     - ``route_5.rst``
+   * - close_5 round 1
+     - ``e1e77c1`` on ``route_5``
+     - repair round 1, sign-off timing
+     - -0.245
+     - -0.711
+     - met (+0.018)
+     - 0
+     - 0 router markers
+     - 2.36 before the tree
+     - ``route_5.rst``
