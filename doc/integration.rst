@@ -11,8 +11,9 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
 These notes give what the chip needs to place, power, clock, reset and test the
 block. What is seen at the ports and registers is given in *Drawknife-KF
 interface*. The block is not signed off yet, and every figure below names the
-run it comes from. Runs ``route_3`` (routed layout) and ``close_3`` (the same
-layout after post-route repair) are recorded with the project's runs.
+run it comes from. Runs ``route_3`` and ``close_3`` (the first routed layout,
+before and after post-route repair) and ``route_5`` (the layout with the
+budgeted clock tree) are recorded with the project's runs.
 
 Layers and keep-out
 -------------------
@@ -129,42 +130,42 @@ arrival.
      - Earliest
      - Mean
      - Latest
-     - Run
    * - ``clk``
      - slow
-     - 4.519
-     - 4.766
-     - 5.758
-     - ``close_3``; mean from the ``route_3`` sign-off
+     - 3.377
+     - 3.909
+     - 4.343
+   * - ``clk``
+     - typical
+     - 2.092
+     - 2.414
+     - 2.669
    * - ``clk``
      - fast
-     - 1.829
-     - not recorded
-     - 2.395
-     - ``close_3``
+     - 1.345
+     - 1.570
+     - 1.777
    * - ``reg_clk``
      - slow
-     - 0.604
-     - 0.613
-     - 0.623
-     - ``close_1``
+     - 0.598
+     - 0.605
+     - 0.612
+   * - ``reg_clk``
+     - typical
+     - 0.372
+     - 0.376
+     - 0.381
    * - ``reg_clk``
      - fast
-     - 0.240
+     - 0.238
+     - 0.241
      - 0.245
-     - 0.249
-     - ``close_1``
 
-The earliest arrival is the latest less the register skew that the clock-tree
-report gives (1.239 ns at slow and 0.566 ns at fast on ``close_3``). The
-post-route repair of ``close_3`` leaves clock nets alone, so its tree is that
-of ``route_3``. The ``reg_clk`` figures come from the earlier layout
-``close_1`` and were not recorded for ``close_3``. The SRAM clock pins hang on
-an early branch of the ``clk`` tree and are left out of the table.
-
-Note that at the slow corner 66 of the 507 port registers (the seed and hit
-port banks) are clocked up to 0.597 ns from the mean on ``close_3``, where
-sign-off allows 0.5 ns. This is an open item of the block.
+The figures are those of run ``route_5`` with sign-off's extraction, from
+``scripts/check_clock_tree.tcl``. The post-route repair leaves the clock nets
+alone, so the closed layout has the same tree. The SRAM clock pins hang on an
+early branch of the ``clk`` tree and are left out of the table. The registers
+on port paths lie within 0.379 ns of the mean at slow and 0.185 ns at fast.
 
 Port budgets
 ------------
