@@ -188,3 +188,36 @@ The worst slew anywhere in the tree is 0.69 ns at slow on the net from the hit
 buffer's unit gate (drive 1) to the root of its subtree, 791 um away. The
 registers below it see clean edges again, but the gate's placement against its
 subtree's root stays a weakness of the tree (trial t5 tried a buffer there).
+
+Post-route repair loop (close_5)
+--------------------------------
+
+Run ``close_5``: ``flow/close_loop.sh`` at ``e1e77c1`` on ``route_5`` (eight
+threads), the steps of ``make closed`` run by hand because the routed results
+came from a build folder copied before the flow's settings changed. Each round
+is judged by sign-off's own ``--only parasitics,slack,electrical``::
+
+    round 0   setup -0.578 ns (9 endpoints), hold -0.108 ns (30), 2 SRAM data pins over slew
+    repair 1  extracted wires: 21 cells up, 23 hold buffers, 2 drivers up for slew; repair's view +0.269 / +0.050 ns
+              placement estimate: 167 buffers in 162 nets, 15 cells up; 2,493 nets rerouted, 30 antenna nets mended
+    round 1   setup -0.245 ns (6 endpoints), hold +0.018 ns, slew, capacitance and fanout pass
+    repair 2  extracted wires: 5 cells up, 7 hold buffers; repair's view +0.308 / +0.050 ns
+              placement estimate: 11 buffers in 35 nets, 2 cells up; 194 nets rerouted, 1 antenna net mended
+    round 2   setup -0.122 ns (3 endpoints), hold +0.040 ns, slew, capacitance and fanout pass
+
+The loop was stopped after round 2 to leave time for the whole sign-off in this
+session. Hold, slew and capacitance now close inside the loop, and the gap
+between the repair's hold figure and sign-off's is gone (+0.050 against +0.018
+and +0.040 ns, both on the safe side).
+
+The setup gap is not. Each round the repair's timer read +0.27 to +0.31 ns on
+the extracted wires, and sign-off found -0.245 and then -0.122 ns on the same
+few paths: the engine's turn counter (a drive-1 scan flop with 112 fF of load)
+through a decode of drive-1 inverters and NOR gates with up to 1.13 ns of slew
+into the bank-gate enables, which are timed against the gates' own clock, a
+level above the registers. The repair's second phase, on the placement
+estimate, buffers nets for fanout and slew with a 40% margin, and some of
+those buffers land on this decode after the extracted-wire sizing has passed
+it. The next fix is to run that phase only on nets that fail on extraction, or
+to clone the turn counter's decode per context group in the RTL (a structural
+change whose reason is this report).
