@@ -162,3 +162,13 @@ made the run.
      - 0 router markers
      - 2.36 before the tree
      - ``route_5.rst``
+   * - close_5
+     - ``e1e77c1`` on ``route_5``, sign-off at ``0631c76``
+     - two repair rounds, whole sign-off
+     - -0.122
+     - -0.188
+     - met (+0.040)
+     - 0
+     - running when recorded; 0 router markers
+     - 2.36 before the tree
+     - ``route_5.rst``

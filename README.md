@@ -5,15 +5,16 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![routed layout of run route_3, Metal2 to Metal5](runs/layout.png)
+![routed layout of run close_5, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `route_3` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
+Routed layout of run `close_5` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
 **The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree of this pass
-(run `route_5`), routed, and is being closed by the post-route repair loop on sign-off's extraction (run
-`close_5`). The last whole `signoff run` is still that of `close_3` (SIGNOFF OPEN, 26 checks passing); the
-figures below say which run they come from. The README's figures were taken at commit `1be57a2` and later.
+(run `route_5`), routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run
+`close_5`, commit `e1e77c1` for the flow). A whole `signoff run` on that layout (at commit `0631c76`'s
+configuration) leaves three bank-gate enables 0.122 ns short of setup, a row of `signoff/pending`; the table
+gives the other results. The figures in this README come from the commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -22,31 +23,31 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-`close_5 r1` is sign-off's timing (`--only parasitics,slack,electrical`) of `route_5` after one round of the
-post-route repair; `route_5` figures without a suffix are of the routed database before repair, with sign-off's
-extraction. `runs/runs.rst` gives each run's commit.
+Figures come from run `close_5` (the whole `signoff run` of the closed layout, and the project's checks on it)
+unless the row says otherwise. `runs/route_5.rst` records the run and `runs/runs.rst` gives each run's commit.
+`runs/signoff.csv` is renewed by the whole run's `--record` once it ends.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, both modes, slow corner | slack >= 0 | -0.245 ns on 6 bank-gate enables from the engine's turn counter (`close_5 r1`); -0.578 ns on 9 before repair | sign-off timing |
-| Hold, both modes, every corner | slack >= 0 | +0.018 ns (`close_5 r1`); -0.108 ns on 30 before repair | sign-off timing |
-| Slew, capacitance, fanout | kit and specification limits | all pass (`close_5 r1`) | sign-off timing |
-| Clock-pin slew at typical | at most 150 ps | not yet judged by sign-off on `route_5`; 230 ps on 16 pins on `close_3` | |
-| Port registers near the mean clock arrival | within 0.5 ns | 0.379 ns at slow, 0.185 ns at fast (`route_5`); 0.597 ns on `close_3` | `scripts/check_clock_tree.tcl` |
-| Register clock insertion and skew | reported | slow 4.343 and 0.966 ns, typical 2.669 and 0.577 ns, fast 1.777 and 0.432 ns (`route_5`); slow 5.758 and 1.239 ns on `close_3` | `scripts/check_clock_tree.tcl` |
+| Setup, both modes, slow corner | slack >= 0 | -0.122 ns on 3 bank-gate enables from the engine's turn counter (pending); -0.578 ns on 9 before repair | sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.040 ns; -0.108 ns on 30 before repair | sign-off |
+| Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
+| Clock-pin slew at typical | at most 150 ps | 236.7 ps on 18 of 13,910 register clock pins, the SRAM read-pending flags (pending) | sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | pass at every corner (the project's reading on `route_5`: 0.379 ns at slow, 0.185 ns at fast; 0.597 ns on `close_3`) | sign-off |
+| Register clock insertion and skew | reported | slow 4.343 and 0.966 ns, typical 2.669 and 0.577 ns, fast 1.777 and 0.432 ns (`route_5`; 5.758 and 1.239 ns at slow on `close_3`) | `scripts/check_clock_tree.tcl` |
 | SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.311 ns at slow, 0.554 ns at fast (`route_5`) | `scripts/check_clock_tree.tcl` |
-| Static IR drop per rail | at most 3% | 0.19% (2.3 mV) on the worse rail at 57.7 mW (`close_3`) | sign-off |
-| DRC, LVS | no marker | pass, kit's main deck, on `close_3` (extra rules left out, see below) | sign-off |
-| Idle power against full load | at most 15% | 8.71% (5.09 against 58.36 mW, typical corner) on `close_3` | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | 2.33% on `close_3` | `scripts/check_hold_buffers.tcl` |
-| Scan shift through all nine chains | every chain | all pass on `close_3` | `scripts/check_scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist (`close_3`) | `scripts/check_reset_x.py` |
-| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2) on `close_3` | project checks |
-| Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50 | floorplan check |
+| Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail, fed at the TopMetal1 pins, at the workload's power | sign-off |
+| DRC, LVS | no marker | not finished when this README was written (the run was in its DRC and LVS steps); pass, kit's main deck, on `close_3` | sign-off |
+| Idle power against full load | at most 15% | 8.71% on `close_3`; not rerun on `close_5` in this session | `scripts/check_idle_power.py` |
+| Hold buffers | under 8% of cell area | 2.33% on `close_3`; not rerun on `close_5` in this session | `scripts/check_hold_buffers.tcl` |
+| Scan shift through all nine chains | every chain | all nine chains pass on `close_3`; not rerun on `close_5` in this session | `scripts/check_scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 1,128 samples on the RTL; the routed netlist of `close_3` too | `scripts/check_reset_x.py` |
+| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 on `close_3`; not rerun on `close_5` in this session | project checks |
+| Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50; die 2,577.60 x 1,731.24 um (the lock's goal) | floorplan check, sign-off goals |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
-| Line and branch coverage | 90% each | 99.58%, 98.77% | `signoff run`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run`, mutants |
-| ECO changes, ECO banned cells | 8%, 0 | the ECO has not run on the closed layout | |
+| Line and branch coverage | 90% each | 99.58%, 98.77% | sign-off, coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off, mutants |
+| ECO: all of the above, changes, banned cells | as above, 8%, 0 | not run on the closed layout (see Status) | |
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as a release run of over 10,000 cells
 leaves them out. On `close_1` they ran for over two hours: four of the six extra decks and all main decks found
@@ -64,18 +65,24 @@ Closed:
 - The clock tree to a budget derived in the specification (Clock tree): drive-8 buffers every 400 um, no tree
   net over eight sinks, the tree builder's delay chains shortened by hand where they overshoot
   (`flow/clock_repair.tcl`, `flow/clock_balance.tcl`), and the SRAM clock gates on an early branch of their own.
-- The post-route repair as a loop on sign-off's extraction (`flow/close_loop.sh`, `flow/eco_repair.tcl`).
+- The post-route repair as a loop on sign-off's extraction (`flow/close_loop.sh`, `flow/eco_repair.tcl`): hold,
+  slew, capacitance and fanout close inside it.
 - Hand-off views (`make views`): GDS, LEF abstract, netlists, Liberty at slow, typical and fast, SPEF and SDC.
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 
 Open:
 
-- Timing closure of the frozen RTL on `route_5`: after one repair round, six bank-gate enables from the engine's
-  turn counter miss setup by up to 0.245 ns; the second round is running. The whole sign-off of the closed
-  layout has not run yet.
-- `make signoff` has not yet run end to end in one go; its stages ran separately.
-- The kit update and its ECO: the scripts (`eco/`, `signoff/drawknife_kf_eco.toml`) are being written and have
-  not run on the closed layout.
+- Setup of the frozen RTL on `close_5`: three bank-gate enables from the engine's turn counter miss by up to
+  0.122 ns after two repair rounds. The repair's own timer reads them +0.30 ns each round before its
+  placement-estimate buffering and the rerouting; that phase and the weakly driven turn decode are the next
+  fixes (`runs/route_5.rst`). The loop was stopped after its second round to leave time for the whole sign-off.
+- `make signoff` has not yet run end to end in one go: in this pass the tree stage onward ran from a copied
+  placement, and the repair loop and final steps were started by hand (`runs/route_5.rst`).
+- The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): the kit
+  script and the ECO's configuration are written, and a trial ran on the rebuilt `route_3` layout; the ECO has
+  not run on the closed layout, and `make signoff` does not build it yet. A what-if timing of that rebuilt
+  layout under the updated extraction rules gave -0.761 ns on 119 endpoints against -0.300 ns on 23.
+- Release 1.0 is not declared: the design is not signed off and the ECO has not run.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
   each beside the real logic, over all bench runs at three seeds, found no output that either changes (the
   captured word after a write is the one already held, and every way back into counting restarts the counter),
@@ -85,6 +92,8 @@ Open:
   occupancy and not the wait for the result.
 - The register core's two idle branches behind its unit gate are excluded from coverage with a written reason
   (`signoff/drawknife_kf.toml`).
+- The hit buffer's unit gate (drive 1) drives its subtree's root 791 um away, with 0.69 ns of slew at slow on
+  that net; the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse.
 
 ## Layout of the repository
 
