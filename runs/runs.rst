@@ -169,6 +169,6 @@ made the run.
      - -0.188
      - met (+0.040)
      - 0
-     - running when recorded; 0 router markers
+     - 0 (main deck), LVS pass; SIGNOFF OPEN
      - 2.36 before the tree
      - ``route_5.rst``

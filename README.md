@@ -13,8 +13,9 @@ along the north and south edges, the geometry RAM on the east edge, and the stan
 **The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree of this pass
 (run `route_5`), routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run
 `close_5`, commit `e1e77c1` for the flow). A whole `signoff run` on that layout (at commit `0631c76`'s
-configuration) leaves three bank-gate enables 0.122 ns short of setup, a row of `signoff/pending`; the table
-gives the other results. The figures in this README come from the commits named in `runs/runs.rst`.
+configuration) ends in SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR, power, gatesim, equiv and rtl among them,
+and slack (three bank-gate enables 0.122 ns short of setup) and clocks (clock-pin slew at typical) fail only on
+rows of `signoff/pending`. The figures in this README come from the commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -25,7 +26,7 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 Figures come from run `close_5` (the whole `signoff run` of the closed layout, and the project's checks on it)
 unless the row says otherwise. `runs/route_5.rst` records the run and `runs/runs.rst` gives each run's commit.
-`runs/signoff.csv` is renewed by the whole run's `--record` once it ends.
+`runs/signoff.csv` is sign-off's record of the whole run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -36,8 +37,8 @@ unless the row says otherwise. `runs/route_5.rst` records the run and `runs/runs
 | Port registers near the mean clock arrival | within 0.5 ns | pass at every corner (the project's reading on `route_5`: 0.379 ns at slow, 0.185 ns at fast; 0.597 ns on `close_3`) | sign-off |
 | Register clock insertion and skew | reported | slow 4.343 and 0.966 ns, typical 2.669 and 0.577 ns, fast 1.777 and 0.432 ns (`route_5`; 5.758 and 1.239 ns at slow on `close_3`) | `scripts/check_clock_tree.tcl` |
 | SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.311 ns at slow, 0.554 ns at fast (`route_5`) | `scripts/check_clock_tree.tcl` |
-| Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail, fed at the TopMetal1 pins, at the workload's power | sign-off |
-| DRC, LVS | no marker | not finished when this README was written (the run was in its DRC and LVS steps); pass, kit's main deck, on `close_3` | sign-off |
+| Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail, fed at the TopMetal1 pins, at 53.7 mW of workload power | sign-off |
+| DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | sign-off |
 | Idle power against full load | at most 15% | 8.71% on `close_3`; not rerun on `close_5` in this session | `scripts/check_idle_power.py` |
 | Hold buffers | under 8% of cell area | 2.33% on `close_3`; not rerun on `close_5` in this session | `scripts/check_hold_buffers.tcl` |
 | Scan shift through all nine chains | every chain | all nine chains pass on `close_3`; not rerun on `close_5` in this session | `scripts/check_scan_shift.py` |
