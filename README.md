@@ -35,15 +35,15 @@ unless the row says otherwise. `runs/route_5.rst` records the run and `runs/runs
 | Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
 | Clock-pin slew at typical | at most 150 ps | 236.7 ps on 18 of 13,910 register clock pins, the SRAM read-pending flags (pending) | sign-off |
 | Port registers near the mean clock arrival | within 0.5 ns | pass at every corner (the project's reading on `route_5`: 0.379 ns at slow, 0.185 ns at fast; 0.597 ns on `close_3`) | sign-off |
-| Register clock insertion and skew | reported | slow 4.343 and 0.966 ns, typical 2.669 and 0.577 ns, fast 1.777 and 0.432 ns (`route_5`; 5.758 and 1.239 ns at slow on `close_3`) | `scripts/check_clock_tree.tcl` |
-| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.311 ns at slow, 0.554 ns at fast (`route_5`) | `scripts/check_clock_tree.tcl` |
+| Register clock insertion and skew | reported | slow 4.366 and 0.965 ns, typical 2.686 and 0.580 ns (fast 1.777 and 0.432 ns on `route_5`); 5.758 and 1.239 ns at slow on `close_3` | `scripts/check_clock_tree.tcl` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.315 ns at slow, 0.828 ns at typical | `scripts/check_clock_tree.tcl` |
 | Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail, fed at the TopMetal1 pins, at 53.7 mW of workload power | sign-off |
 | DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | sign-off |
-| Idle power against full load | at most 15% | 8.71% on `close_3`; not rerun on `close_5` in this session | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | 2.33% on `close_3`; not rerun on `close_5` in this session | `scripts/check_hold_buffers.tcl` |
-| Scan shift through all nine chains | every chain | all nine chains pass on `close_3`; not rerun on `close_5` in this session | `scripts/check_scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 1,128 samples on the RTL; the routed netlist of `close_3` too | `scripts/check_reset_x.py` |
-| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 on `close_3`; not rerun on `close_5` in this session | project checks |
+| Idle power against full load | at most 15% | 8.71% on `close_3`; its run on `close_5` not finished in this session | `scripts/check_idle_power.py` |
+| Hold buffers | under 8% of cell area | 1.80% | `scripts/check_hold_buffers.tcl` |
+| Scan shift through all nine chains | every chain | all nine pass (8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`) | `scripts/check_scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
+| Banned cells, TopMetal2 spacing | 0, 0 | banned cells 0; TopMetal2 spacing 0 on `close_3` (no TopMetal2 is drawn), its run on `close_5` not finished in this session | project checks |
 | Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50; die 2,577.60 x 1,731.24 um (the lock's goal) | floorplan check, sign-off goals |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
 | Line and branch coverage | 90% each | 99.58%, 98.77% | sign-off, coverage |
