@@ -143,15 +143,6 @@ def check_rules(original, updated):
 
 
 # BANNED CELLS
-def platform_dont_use():
-    """The platform's own list, which make's command line would otherwise replace."""
-    text = (PLATFORM / "config.mk").read_text()
-    match = re.search(r"^export DONT_USE_CELLS \+= \\\n((?:.*\\\n)*.*\S.*)$", text, re.M)
-    if not match:
-        fail(f"{PLATFORM / 'config.mk'} has no 'export DONT_USE_CELLS +=' list")
-    return match[1].replace("\\", " ").split()
-
-
 def check_banned():
     text = CELL_LIBERTY.read_text(errors="replace")
     unknown = [name for name in BANNED if not re.search(rf"^\s*cell\s*\(\s*\"?{name}\"?\s*\)", text, re.M)]
@@ -184,7 +175,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--out", type=Path, default=ROOT / "build/kit")
 arguments = parser.parse_args()
 
-for path in (PLATFORM / "setRC.tcl", SIGNOFF_RULES, PLATFORM / "rcx_patterns.rules", PLATFORM / "config.mk", CELL_LIBERTY):
+for path in (PLATFORM / "setRC.tcl", SIGNOFF_RULES, PLATFORM / "rcx_patterns.rules", CELL_LIBERTY):
     if not path.is_file():
         fail(f"{path} is missing")
 
@@ -193,7 +184,6 @@ original = SIGNOFF_RULES.read_text()
 rules_text, rules = update_rules(SIGNOFF_RULES)
 changed = check_rules(original, rules_text)
 check_banned()
-dont_use = BANNED + [name for name in platform_dont_use() if name not in BANNED]
 
 # The flow's rules are a copy of sign-off's, and the updated file serves both.
 if (PLATFORM / "rcx_patterns.rules").read_text() != original:
@@ -205,7 +195,6 @@ arguments.out.mkdir(parents=True, exist_ok=True)
 (arguments.out / "setRC.tcl").write_text(layer_rc_text)
 (arguments.out / SIGNOFF_RULES.name).write_text(rules_text)
 (arguments.out / "banned_cells.txt").write_text("\n".join(BANNED) + "\n")
-(arguments.out / "dont_use_cells.txt").write_text("\n".join(dont_use) + "\n")
 table = summary(layer_rc, rules, changed)
 (arguments.out / "summary.txt").write_text(table)
 print(table, end="")

@@ -80,8 +80,10 @@ Open:
 - `make signoff` has not yet run end to end in one go: in this pass the tree stage onward ran from a copied
   placement, and the repair loop and final steps were started by hand (`runs/route_5.rst`).
 - The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): the kit
-  script and the ECO's configuration are written, and a trial ran on the rebuilt `route_3` layout; the ECO has
-  not run on the closed layout, and `make signoff` does not build it yet. A what-if timing of that rebuilt
+  script and the ECO's configuration are written, and one repair round ran as a trial with the rebuilt `route_3`
+  layout as its start: frozen ports, logic, pins, pin order and outline pass, 430 cells added and 126 resized
+  (0.435% of 128,208), no banned cell, setup +0.044 ns, and hold -0.045 ns at fast on one SRAM read-pending flag.
+  The ECO has not run on the closed layout, and `make signoff` does not build it yet. A what-if timing of that rebuilt
   layout under the updated extraction rules gave -0.761 ns on 119 endpoints against -0.300 ns on 23.
 - Release 1.0 is not declared: the design is not signed off and the ECO has not run.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
