@@ -7,6 +7,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci ci-function ci-flow layout test model-test cases sequence bench mutants early signoff clean
 
@@ -43,17 +44,28 @@ early:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb
 
 # FULL SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command, then the project's own checks. A failing sign-off still
-# lets the checks run, and the target fails if either failed.
+# Rebuilds the frozen layout to GDS, runs the sign-off command and the project's own checks on it, then builds the
+# kit-update ECO from the frozen database and runs its sign-off, the project's checks on it and the ECO's own
+# checks (banned cells, change share). A failing step still lets the later ones run, and the target fails if any
+# failed.
 layout: closed
+
+ECO_CHECKS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics CHECK_WORK=build/checks_eco
 
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
 	$(MAKE) --no-print-directory -k check-project; checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0
+	$(MAKE) --no-print-directory eco; eco=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco_status=$$?; \
+	$(MAKE) --no-print-directory -k check-project $(ECO_CHECKS); eco_checks=$$?; \
+	$(MAKE) --no-print-directory check-eco; eco_share=$$?; \
+	echo "make signoff: frozen sign-off $$status, checks $$checks; ECO build $$eco, sign-off $$eco_status," \
+	  "checks $$eco_checks, ECO checks $$eco_share (0 passes)"; \
+	test $$status -eq 0 -a $$checks -eq 0 -a $$eco -eq 0 -a $$eco_status -eq 0 -a $$eco_checks -eq 0 \
+	  -a $$eco_share -eq 0
 
 clean: flow-clean
-	rm -rf build/signoff
+	rm -rf build/signoff build/checks build/checks_eco $(ECO_KIT)
 
 # PICTURE
 # The routed layout picture of the README, from the final GDS: Metal2 to Metal5 and the cell outlines.

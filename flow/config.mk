@@ -118,6 +118,8 @@ export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 40
+# Register clock pins over CLOCK_SLEW_TARGET on the extraction share a new buffer within this many um.
+export CLOCK_PIN_CLUSTER = 40
 
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.

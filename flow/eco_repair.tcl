@@ -5,14 +5,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 # TIMING ON SIGN-OFF PARASITICS
-# Sign-off's extraction at both corners shows what is left to mend.
-set spef_dir $::env(ECO_PARASITICS)
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  if {![file readable $spef_dir/$file]} {
-    error "no extracted parasitics $spef_dir/$file: run sign-off's parasitics check on the routed database first"
+# Sign-off's extraction at both corners shows what is left to mend. The resizer drops a net's extracted wires when
+# it changes a cell on it, and then times that net without them, so the extraction is read again after each change
+# of cells, before any decision is judged. Resizing moves no wire, so the extracted wires still hold.
+set ::spef_dir $::env(ECO_PARASITICS)
+proc read_extracted {} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    if {![file readable $::spef_dir/$file]} {
+      error "no extracted parasitics $::spef_dir/$file: run sign-off's parasitics check on the routed database first"
+    }
+    read_spef -corner $corner $::spef_dir/$file
   }
-  read_spef -corner $corner $spef_dir/$file
 }
+read_extracted
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -41,19 +46,108 @@ set block [ord::get_db_block]
 set before [net_signatures $block]
 
 # GLOBAL ROUTE
-# Resizing reports each changed cell to the global router, so a global route must exist before it.
+# Resizing reports each changed cell to the global router, so a global route must exist before it, and the
+# incremental window opens before the first edit: the router knows only the nets that it saw made inside the
+# window. On close_6's third try the window opened after the clock-pin and hold buffers, and their 33 new nets came
+# out of detailed routing without wires.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# CLOCK-PIN SLEW ON EXTRACTED WIRES
+# The tree builder hangs a few lone registers (busy and ready flags, the SRAM read-pending flags, the turn counter)
+# directly on long upper nets of the tree. On run close_5 their clock pins saw up to 237 ps at typical against
+# 150, while the same nets read well inside the target on the placement estimate. A register clock pin over
+# CLOCK_SLEW_TARGET at the slow corner on the extracted wires gets a drive-4 buffer beside it; pins of one net
+# within CLOCK_PIN_CLUSTER um of each other share one. The target at slow lies below the typical limit's
+# equivalent (turn[0]: 147 ps at typical, 249 ps at slow on close_5), so the margin covers the ratio's spread.
+proc clock_pin_repair {target cluster} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $x $y $slew]
+  }
+  set inserted 0
+  dict for {net pins} $by_net {
+    set pins [lsort -real -index 1 $pins]
+    while {[llength $pins] > 0} {
+      set first [lindex $pins 0]
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        if {abs([lindex $pin 1] - [lindex $first 1]) <= $cluster && abs([lindex $pin 2] - [lindex $first 2]) <= $cluster} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set pins $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        set sum_x [expr {$sum_x + [lindex $pin 1]}]
+        set sum_y [expr {$sum_y + [lindex $pin 2]}]
+        puts "clock pin repair: [lindex $pin 0] [format %.3f [lindex $pin 3]] ns on $net"
+      }
+      set name clkpin_buf_$inserted
+      # The names given are bases that the resizer makes unique; the command returns the new buffer.
+      set made [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap pin $group { lindex $pin 0 }]] \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name $name -net_name ${name}_net]
+      if {[catch {set buffer [sta::sta_to_db_inst $made]}]} {
+        set buffer $made
+      }
+      puts "clock pin repair: [$buffer getName] [[$buffer getMaster] getName] placed at [$buffer getLocation]"
+      if {$buffer eq "NULL" || [[$buffer findITerm X] getNet] eq "NULL"} {
+        error "clock pin repair: buffer $name was not inserted on $net"
+      }
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      incr inserted
+    }
+  }
+  puts "clock pin repair: $inserted buffers"
+  if {$inserted > 64} {
+    error "clock pin repair: $inserted buffers; a tree this far off its slew target needs rebuilding, not a patch"
+  }
+  return $inserted
+}
+if {[clock_pin_repair $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_PIN_CLUSTER)] > 0} {
+  read_extracted
+}
+
 # RESIZING AND HOLD ON SIGN-OFF PARASITICS
-# Resizing changes no net, so it runs on the extracted wires. On run close_2 a drive-1 buffer on a fanout net of
-# 224 fF (extracted) passed repair on the global-route estimate, and sign-off found its path 0.38 ns short. Hold
-# buffers also go in here, since the global-route estimate of the gated clock tree read hold 0.8 ns worse than
-# extraction on run route_3; their short new nets carry no wire, which errs toward more delay margin.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+# Resizing changes no net, so it runs on the extracted wires, read again after each pass (see above: on close_5 the
+# resizer's own view read +0.31 ns after three resizes, and +0.29 ns once the extraction was read again). On run
+# close_2 a drive-1 buffer on a fanout net of 224 fF (extracted) passed repair on the global-route estimate, and
+# sign-off found its path 0.38 ns short. Hold buffers also go in here, since the global-route estimate of the gated
+# clock tree read hold 0.8 ns worse than extraction on run route_3; their short new nets carry no wire, which errs
+# toward more delay margin.
+for {set pass 0} {$pass < 3} {incr pass} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+  read_extracted
+  set wns [sta::worst_slack -max]
+  puts "post-route repair: setup pass $pass, worst slack [format %.3f $wns] ns on the extraction"
+  if {$wns >= $::env(ECO_SETUP_MARGIN) / 2.0} {
+    break
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_extracted
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -92,6 +186,9 @@ proc stronger_master {name} {
 
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
+  if {$round > 0} {
+    read_extracted
+  }
   foreach name [limit_violators] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -115,14 +212,21 @@ report_check_types -max_slew -max_capacitance -violators
 
 # BUFFERING ON THE PLACEMENT ESTIMATE
 # The resizer cannot mix extracted and estimated wires (EST-0104), and nets that it splits or creates have no
-# extracted wires. Slew, capacitance and the remaining setup buffering therefore run on an estimate, with margins.
-# The global-route estimate stopped repair on route_3 (RSZ-0074, a route that reached one of four pins), so the
-# placement estimate is used.
-global_route -start_incremental
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# extracted wires. Slew and capacitance misses that upsizing could not mend are therefore buffered on the placement
+# estimate, with margins. This runs only when such misses remain on the extraction: on close_5 the phase ran on a
+# layout clean on extraction, and its fanout repair put drive-2 buffers (fanout50608, fanout50792) on the turn
+# counter's decode, sized for estimated wires, which made the three worst setup paths of the run. Setup is repaired
+# on the extraction alone. The global route of the placement estimate stopped repair on route_3 (RSZ-0074, a
+# route that reached one of four pins), so the placement estimate is used.
+read_extracted
+set remaining [limit_violators]
+if {[llength $remaining] > 0} {
+  puts "post-route repair: [llength $remaining] pins over their limits on the extraction, buffering on the estimate"
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+} else {
+  puts "post-route repair: no pin over its limits on the extraction, no buffering on the estimate"
+}
 detailed_placement
 check_placement -verbose
 
@@ -142,24 +246,8 @@ dict for {name pins} $after {
 puts "post-route repair: $touched nets touched"
 global_route -end_incremental
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "the repaired design has unrouted nets"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# DETAILED ROUTE, ANTENNAS, FILL
+source $::env(FLOW_DIR)/eco_route_finish.tcl
+route_and_mend_antennas
+route_missing_nets $block
+fill_and_write

@@ -1,0 +1,62 @@
+Fifth pass: the repair judged on the extraction alone
+=====================================================
+
+Run ``close_6``: one round of the revised post-route repair (``flow/eco_repair.tcl``
+of this pass, eight threads) on ``close_5``'s layout, started by hand as round 3
+of ``close_5``'s loop, with ``close_5``'s sign-off extraction (round 2's timing) as
+its input. ``make closed`` runs the same script in every round of its loop.
+
+Why close_5's setup gap stayed open
+-----------------------------------
+
+Two probes on ``close_5``'s database (run by hand in OpenROAD, not kept):
+
+* The repair's resizing on the extracted wires took setup from -0.122 to
+  +0.311 ns in its own view with three cells up. Reading the extraction again
+  after it gave +0.286 ns: the resizer drops a changed net's extracted wires and
+  times it without them, but here that cost only 25 ps. The repair now reads the
+  extraction again after each resizing pass and judges on that figure.
+* The three failing paths of ``close_5`` run through ``fanout50608`` and
+  ``fanout50792``, drive-2 buffers that do not exist in ``route_5``: the repair's
+  second phase made them, buffering for fanout on the placement estimate. On the
+  extracted wires they drive 134 and 304 fF with 0.36 and 0.78 ns of slew. That
+  phase ran every round although the extraction showed no slew, capacitance or
+  fanout miss (sign-off's electrical check passed on ``close_5``). It now runs
+  only when a miss is left on the extraction after driver upsizing, and it no
+  longer repairs setup: setup is repaired on the extraction alone.
+
+Clock-pin slew
+--------------
+
+Sign-off found 18 register clock pins over 150 ps at typical (236.7 ps at
+worst). Sign-off's extraction of ``close_5`` shows where: four nets at the second
+level of the register tree (``clknet_2_*_0_clk_regs``, drive-8 buffers) also
+drive the lone registers that the tree builder hung high in the tree, the busy,
+ready and port flags, the SRAM read-pending flags and the turn counter, with up
+to 0.37 pF of wire; one of them carries six antenna diodes. At slow, 32 register
+clock pins are over the tree budget's 0.19 ns, against 13,910 registers in all.
+The repair now gives each register clock pin over ``CLOCK_SLEW_TARGET`` at slow on
+the extracted wires a drive-4 buffer beside it (pins of one net within 40 um
+share one): 29 buffers on ``close_5``.
+
+Tries
+-----
+
+#. First try: the incremental global-route window opened after the edits, as
+   before. A buffer's placement given to ``insert_buffer`` must be named by the
+   returned object, not the name asked for, which the resizer makes unique (two
+   early stops on that). Routing converged, but nets were left without wires and
+   the script stopped before writing the database.
+#. Second try: the window opened before the first edit. The detailed router
+   stood at 3,469 markers after three passes and was stopped, wrongly: the third
+   try shows the same count at its third pass (3,476) and 20 and then 0 after
+   the next two.
+#. Third try: the window late again, and nets left without wires reconnected
+   inside a second window. The same 33 nets (the 29 clock-pin buffers' and four
+   hold buffers' new nets) stayed without wires: the global router's incremental
+   mode knows no net made before its window opened. The database was written as
+   ``6_1_unrouted.odb``.
+#. The repair now opens the window before the first edit, and gives a layout
+   with nets left unrouted a full global route and another detailed route
+   (``flow/eco_route_finish.tcl``). ``close_6`` is the third try's database
+   finished that way by ``flow/eco_resume.tcl``.
