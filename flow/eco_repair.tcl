@@ -48,7 +48,7 @@ set before [net_signatures $block]
 # GLOBAL ROUTE
 # Resizing reports each changed cell to the global router, so a global route must exist before it, and the
 # incremental window opens before the first edit: the router knows only the nets that it saw made inside the
-# window. On close_6's third try the window opened after the clock-pin and hold buffers, and their 33 new nets came
+# window. On close_6's third try the window opened after the clock-pin and hold buffers, and 27 of their new nets came
 # out of detailed routing without wires.
 remove_fillers
 source $::env(FASTROUTE_TCL)

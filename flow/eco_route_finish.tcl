@@ -17,7 +17,7 @@ proc route_and_mend_antennas {} {
 
 # NETS LEFT WITHOUT WIRES
 # A net of two or more pins without a wire has no guide from the incremental global route (on close_6's third try,
-# the 33 nets of the clock-pin and hold buffers made before the window opened). A full global route then gives
+# 27 nets of the clock-pin and hold buffers made before the window opened). A full global route then gives
 # every net its guides; the detailed router keeps the wires that exist and routes the rest. Any net still without a
 # wire stops the repair, after the database is written for a look.
 proc unrouted_nets {block} {

@@ -52,8 +52,8 @@ Tries
    try shows the same count at its third pass (3,476) and 20 and then 0 after
    the next two.
 #. Third try: the window late again, and nets left without wires reconnected
-   inside a second window. The same 33 nets (the 29 clock-pin buffers' and four
-   hold buffers' new nets) stayed without wires: the global router's incremental
+   inside a second window. 27 nets (12 of the hold buffers' and 15 of the clock-pin buffers'
+   new nets) stayed without wires: the global router's incremental
    mode knows no net made before its window opened. The database was written as
    ``6_1_unrouted.odb``.
 #. The repair now opens the window before the first edit, and gives a layout

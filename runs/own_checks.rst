@@ -51,3 +51,12 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
        (``--window idle=load_start_ns:load_end_ns``) on ``route_1``
      - 100.00% against 15%, FAIL. A missing SPEF and a malformed window also
        fail.
+   * - ``scripts/signoff_tables.py`` (table generator, not a check)
+     - sign-off's report of a ``--only parasitics,slack,electrical`` run, which
+       has no IR section
+     - ``no IR check``, exit 1, and no table written
+   * - ``scripts/check_eco_share.py``
+     - ``tests/faults/eco_share_report.py`` writes a report whose figures give
+       12,000 changed of 128,000 frozen cells
+     - ``CHECK eco_change_pct 9.375 8.0 FAIL``, exit 1. A missing report also
+       fails.

@@ -5,17 +5,20 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![routed layout of run close_5, Metal2 to Metal5](runs/layout.png)
+![routed layout of run close_6, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `close_5` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
+Routed layout of run `close_6` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
-**The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree of this pass
-(run `route_5`), routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run
-`close_5`, commit `e1e77c1` for the flow). A whole `signoff run` on that layout (at commit `0631c76`'s
-configuration) ends in SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR, power, gatesim, equiv and rtl among them,
-and slack (three bank-gate enables 0.122 ns short of setup) and clocks (clock-pin slew at typical) fail only on
-rows of `signoff/pending`. The figures in this README come from the commits named in `runs/runs.rst`.
+**The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree (run `route_5`),
+routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run `close_5`) and one
+round of the revised repair of this pass (run `close_6`, flow at commit `2877997`). A whole `signoff run` on
+`close_6` (configuration at `2877997`, recorded in `runs/signoff.csv`) ends in SIGNOFF FAIL: setup is met in
+every mode at every corner for the first time (+0.274 ns worst at slow) and clock-pin slew passes, but hold
+misses by 0.020 ns at fast on 7 SRAM read-pending flags and one port register (`seed_ready`) lies 0.642 ns from
+the mean clock arrival against 0.5; both were made by this round's clock-pin buffers and stand in
+`signoff/pending` (the run itself was judged against the older rows, so it also lists those as to remove).
+The figures in this README come from the commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -24,26 +27,26 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-Figures come from run `close_5` (the whole `signoff run` of the closed layout, and the project's checks on it)
-unless the row says otherwise. `runs/route_5.rst` records the run and `runs/runs.rst` gives each run's commit.
+Figures come from run `close_6` (the whole `signoff run` of the closed layout, and the project's checks on it)
+unless the row says otherwise. `runs/close_6.rst` records the run and `runs/runs.rst` gives each run's commit.
 `runs/signoff.csv` is sign-off's record of the whole run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, both modes, slow corner | slack >= 0 | -0.122 ns on 3 bank-gate enables from the engine's turn counter (pending); -0.578 ns on 9 before repair | sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.040 ns; -0.108 ns on 30 before repair | sign-off |
+| Setup, both modes, slow corner | slack >= 0 | met, SETUP_FIG; -0.122 ns on 3 endpoints on `close_5`, -0.578 ns on 9 before any repair | sign-off |
+| Hold, both modes, every corner | slack >= 0 | -0.020 ns at fast on 7 SRAM read-pending flags (pending); +0.040 ns on `close_5` | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
-| Clock-pin slew at typical | at most 150 ps | 236.7 ps on 18 of 13,910 register clock pins, the SRAM read-pending flags (pending) | sign-off |
-| Port registers near the mean clock arrival | within 0.5 ns | pass at every corner (the project's reading on `route_5`: 0.379 ns at slow, 0.185 ns at fast; 0.597 ns on `close_3`) | sign-off |
-| Register clock insertion and skew | reported | slow 4.366 and 0.965 ns, typical 2.686 and 0.580 ns (fast 1.777 and 0.432 ns on `route_5`); 5.758 and 1.239 ns at slow on `close_3` | `scripts/check_clock_tree.tcl` |
-| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.315 ns at slow, 0.828 ns at typical | `scripts/check_clock_tree.tcl` |
+| Clock-pin slew at typical | at most 150 ps | pass; 236.7 ps on 18 of 13,910 register clock pins on `close_5` | sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.642 ns at slow on 1 of 507 (`seed_ready`, pending), pass at typical and fast; 0.355 ns on `close_5` | sign-off |
+| Register clock insertion and skew | reported | slow 4.611 and 1.211 ns, typical 2.844 and 0.738 ns, fast 1.887 and 0.537 ns (the clock-pin buffers made the latest registers later); 4.366 and 0.965 ns at slow on `close_5` | `scripts/check_clock_tree.tcl` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.315 ns at slow, 0.828 ns at typical, 0.552 ns at fast | `scripts/check_clock_tree.tcl` |
 | Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail, fed at the TopMetal1 pins, at 53.7 mW of workload power | sign-off |
 | DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | sign-off |
 | Idle power against full load | at most 15% | 8.71% on `close_3`; its run on `close_5` not finished in this session | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | 1.80% | `scripts/check_hold_buffers.tcl` |
+| Hold buffers | under 8% of cell area | 1.81% | `scripts/check_hold_buffers.tcl` |
 | Scan shift through all nine chains | every chain | all nine pass (8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`) | `scripts/check_scan_shift.py` |
 | No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
-| Banned cells, TopMetal2 spacing | 0, 0 | banned cells 0; TopMetal2 spacing 0 on `close_3` (no TopMetal2 is drawn), its run on `close_5` not finished in this session | project checks |
+| Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2 is drawn) | project checks |
 | Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50; die 2,577.60 x 1,731.24 um (the lock's goal) | floorplan check, sign-off goals |
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
 | Line and branch coverage | 90% each | 99.58%, 98.77% | sign-off, coverage |
@@ -66,26 +69,33 @@ Closed:
 - The clock tree to a budget derived in the specification (Clock tree): drive-8 buffers every 400 um, no tree
   net over eight sinks, the tree builder's delay chains shortened by hand where they overshoot
   (`flow/clock_repair.tcl`, `flow/clock_balance.tcl`), and the SRAM clock gates on an early branch of their own.
-- The post-route repair as a loop on sign-off's extraction (`flow/close_loop.sh`, `flow/eco_repair.tcl`): hold,
-  slew, capacitance and fanout close inside it.
+- The post-route repair as a loop on sign-off's extraction (`flow/close_loop.sh`, `flow/eco_repair.tcl`): setup is
+  repaired on the extraction alone, read again after each resizing pass; buffering on the placement estimate runs
+  only for misses left on the extraction; register clock pins over the tree's slew budget get a buffer. Setup,
+  slew, capacitance, fanout and clock-pin slew close inside it (`close_6`).
 - Hand-off views (`make views`): GDS, LEF abstract, netlists, Liberty at slow, typical and fast, SPEF and SDC.
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 
 Open:
 
-- Setup of the frozen RTL on `close_5`: three bank-gate enables from the engine's turn counter miss by up to
-  0.122 ns after two repair rounds. The repair's own timer reads them +0.30 ns each round before its
-  placement-estimate buffering and the rerouting; that phase and the weakly driven turn decode are the next
-  fixes (`runs/route_5.rst`). The loop was stopped after its second round to leave time for the whole sign-off.
-- `make signoff` has not yet run end to end in one go: in this pass the tree stage onward ran from a copied
-  placement, and the repair loop and final steps were started by hand (`runs/route_5.rst`).
-- The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): the kit
-  script and the ECO's configuration are written, and one repair round ran as a trial with the rebuilt `route_3`
-  layout as its start: frozen ports, logic, pins, pin order and outline pass, 430 cells added and 126 resized
-  (0.435% of 128,208), no banned cell, setup +0.044 ns, and hold -0.045 ns at fast on one SRAM read-pending flag.
-  The ECO has not run on the closed layout, and `make signoff` does not build it yet. A what-if timing of that rebuilt
-  layout under the updated extraction rules gave -0.761 ns on 119 endpoints against -0.300 ns on 23.
-- Release 1.0 is not declared: the design is not signed off and the ECO has not run.
+- Hold and port skew of `close_6` (pending rows): this round's clock-pin buffers delayed seven SRAM read-pending
+  flags' clocks past their hold margin at fast (-0.020 ns) and `seed_ready` past the port window at slow. A fourth
+  repair round on `close_6`'s extraction was started to mend the hold misses; it had not finished when these
+  figures landed. The port register needs its buffer at the driving end of its long clock wire, or a driver of
+  its own (`runs/close_6.rst`).
+- `make signoff` has not yet run end to end in one go: the tree stage onward ran from a copied placement in the
+  previous pass, and the repair rounds of `close_5` and `close_6` were started by hand; `close_6`'s round also
+  needed the resume script after its first tries (`runs/close_6.rst`). A full rebuild takes about seven hours
+  here, longer than a session.
+- The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): `make
+  signoff` now builds the ECO from the frozen layout and runs its sign-off and checks. The ECO has not yet run on
+  the final frozen layout. A trial with `close_5` as its start (`make eco ECO_FROZEN=... ECO_ROUNDS=1`) read
+  -0.589 ns setup on 30 endpoints and 18 SRAM data pins over their slew limit at slow under the updated rules,
+  before repair; its repair round had not finished when these figures landed.
+- Timing and IR tables for the frozen design and the ECO (`scripts/signoff_tables.py`, and the IR runs at slow
+  and fast, `signoff/drawknife_kf_ir_slow.toml` and `_ir_fast.toml`) are written but not yet generated from
+  a final run.
+- Release 1.0 is not declared: the design is not signed off and the ECO has not run on the final frozen layout.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
   each beside the real logic, over all bench runs at three seeds, found no output that either changes (the
   captured word after a write is the one already held, and every way back into counting restarts the counter),
@@ -127,8 +137,18 @@ floorplan check and `signoff run --early` on the placed database. It takes about
 `make signoff` rebuilds the layout from a clean checkout (`make layout`: the flow to the routed database, then
 the post-route repair loop, which times each round with sign-off's own extraction, and the final GDS; the flow
 runs on eight threads, pinned in `flow/flow.mk`, since detailed routing depends on the count), runs the whole
-`signoff run` and then the project's checks (`make check-project`), and fails if either fails. It takes about
-five hours on this machine.
+`signoff run` and the project's checks (`make check-project`) on it, then builds the kit-update ECO from that
+layout (`make eco`: `eco/kit_update.py` writes the updated kit under `build/kit`, and the same repair loop runs
+with it), runs the ECO's sign-off (`make eco-signoff`), the project's checks on the ECO and the ECO's own checks
+(`make check-eco`: no banned cell, at most 8% of instances changed). It fails if any step fails, after running
+them all. It takes about nine hours on this machine, longer than one session; the stages can be run one at a
+time (`make closed`, `make eco`, and so on). Do not run `make -n` on these targets: GNU make runs recipe lines
+that hold `$(MAKE)` even then, and the repair loop empties its folders.
+
+`signoff run signoff/drawknife_kf_ir_slow.toml --only power,ir --out build/signoff/ir_slow` (and `_ir_fast`,
+and the `drawknife_kf_eco_ir_*` pair for the ECO) take power and static IR drop at the slow and fast corners;
+sign-off's own run takes them at typical. `scripts/signoff_tables.py` writes the timing and IR tables of the
+hand-off notes from sign-off's reports.
 
 `make views` writes the hand-off views of the final layout under `build/views/closed` (with `VIEWS_VARIANT=eco`,
 of the ECO): the GDS, a LEF abstract, the netlist with and without supply pins, Liberty timing models of the
@@ -146,4 +166,4 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make routed`, `mak
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus
   Verilog, KLayout (with its Python module in `$PYTHON_EXE`)
 - IHP SG13G2 as installed in `$PDK_ROOT`
-- Python 3 with numpy and pytest, and pngquant for `make picture`
+- Python 3 with numpy and pytest, and pngquant for `make picture` (Debian package `pngquant`)
