@@ -60,3 +60,51 @@ Tries
    with nets left unrouted a full global route and another detailed route
    (``flow/eco_route_finish.tcl``). ``close_6`` is the third try's database
    finished that way by ``flow/eco_resume.tcl``.
+
+Result
+------
+
+The repair round of the fourth try (log of ``6_0_repair_3``)::
+
+    start      setup -0.122 ns, hold +0.047 ns (repair's timer on close_5's extraction)
+    clock pins 29 drive-4 buffers for 32 register clock pins over 0.19 ns at slow
+    setup      5 cells up; +0.286 ns on the extraction read again
+    hold       25 hold buffers
+    limits     no pin over its slew or capacitance limit; no buffering on the estimate
+    routing    251 nets touched; 4,026 / 3,477 / 3,476 / 20 / 0 markers; antenna repair
+    resume     27 nets without wires: full global route, detailed route 2,292 / 2,289 / 2,288 / 5 / 0
+
+Whole ``signoff run`` of ``close_6`` (configuration at ``2877997``, ``--record``,
+seven jobs, beside the ECO trial and a fourth repair round)::
+
+    setup      met in every mode and corner, +0.274 ns at slow
+    hold       -0.020 ns at fast on 7 endpoints (SRAM read-pending flags), both modes
+    clocks     clock-pin slew passes; port registers: seed_ready 0.642 ns from the mean at slow
+    electrical slew, capacitance and fanout pass
+    SIGNOFF FAIL: 27 checks pass (DRC main deck, LVS, IR 0.17% / 2.08 mV, power 53.9 mW,
+               gatesim, equiv, rtl, mutants, coverage, goals); slack and clocks fail
+
+The project's checks on ``close_6`` (sign-off's extraction of it)::
+
+    reset X (routed netlist)   0 of 1,128 samples unknown        PASS
+    scan shift                 9 chains, 8 x 1,722 or 1,723 and 133 PASS
+    hold buffers               1.81% of cell area                PASS
+    banned cells               0                                 PASS
+    TopMetal2 spacing          0                                 PASS
+    clock tree, slow           insertion 4.611, skew 1.211, SRAM lead 1.315 ns
+    clock tree, typical        insertion 2.844, skew 0.738, SRAM lead 0.828 ns
+    clock tree, fast           insertion 1.887, skew 0.537, SRAM lead 0.552 ns
+    idle power                 IDLE_LINE
+
+What the clock-pin buffers cost
+-------------------------------
+
+A drive-4 buffer at the end of a wire with 0.37 ns of slew at slow takes about
+0.29 ns: ``seed_ready``'s clock went from 4.095 to 4.381 ns at slow, out of the
+port window (mean 3.739 ns), register insertion grew from 4.366 to 4.611 ns and
+skew from 0.965 to 1.211 ns. The same buffers delayed the SRAM read-pending
+flags' capture edge, and hold repair in the same round timed the buffers' new
+nets without wires and missed it by up to 0.020 ns at fast. The next fix puts
+the buffer at the driving end of the long wire, where its input edge is sharp,
+so that it drives the wire alone; a fourth round on ``close_6``'s extraction
+(``6_0_repair_4``) was started to mend the hold misses.

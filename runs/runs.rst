@@ -172,3 +172,13 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF OPEN
      - 2.36 before the tree
      - ``route_5.rst``
+   * - close_6
+     - ``2877997`` on ``close_5``
+     - one round of the revised repair, whole sign-off
+     - +0.274
+     - 0
+     - -0.020 (fast, 7 endpoints)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF FAIL
+     - 2.36 before the tree
+     - ``close_6.rst``
