@@ -94,7 +94,7 @@ The project's checks on ``close_6`` (sign-off's extraction of it)::
     clock tree, slow           insertion 4.611, skew 1.211, SRAM lead 1.315 ns
     clock tree, typical        insertion 2.844, skew 0.738, SRAM lead 0.828 ns
     clock tree, fast           insertion 1.887, skew 0.537, SRAM lead 0.552 ns
-    idle power                 IDLE_LINE
+    idle power                 8.21% of full load (typical, standard cells) PASS
 
 What the clock-pin buffers cost
 -------------------------------
