@@ -108,3 +108,46 @@ nets without wires and missed it by up to 0.020 ns at fast. The next fix puts
 the buffer at the driving end of the long wire, where its input edge is sharp,
 so that it drives the wire alone; a fourth round on ``close_6``'s extraction
 (``6_0_repair_4``) was started to mend the hold misses.
+
+Run close_7: a fourth round on close_6
+--------------------------------------
+
+The same script (``2877997``'s repair, incremental window before the first
+edit) as round 4 of the loop, on ``close_6`` with ``close_6``'s whole-sign-off
+extraction. No net was left without wires, which shows the early window
+routing clean::
+
+    start      setup +0.274 ns, hold -0.020 ns (repair's timer on the extraction)
+    clock pins none over 0.19 ns at slow
+    setup      1 cell up; +0.286 ns
+    hold       30 hold buffers; +0.050 ns in the repair's view, -0.001 ns once the extraction was read again
+    routing    140 nets touched; 2,508 / 2,417 / 2,402 / 5 / 0 markers; no antenna violation
+
+Sign-off, ``--only parasitics,slack,electrical,clocks``::
+
+    setup      met in every mode and corner, +0.285 ns at slow
+    hold       met in every mode and corner, +0.030 ns at fast (+0.116 slow, +0.080 typical)
+    electrical slew, capacitance and fanout pass
+    clocks     clock-pin slew passes; port registers: seed_ready 0.642 ns from the mean at slow (pending)
+
+A whole sign-off of ``close_7`` was started at the end of the session.
+
+ECO trial on close_5
+--------------------
+
+``make eco ECO_FROZEN=<copy of close_5> ECO_ROUNDS=1`` with this pass's repair,
+to try the ECO's whole path before the frozen layout is final. Not the ECO of
+record: its start is not the final frozen layout.
+
+    round 0    under the updated rules: setup -0.589 ns on 30 endpoints (the turn counter's decode into the
+               bank-gate enables), 18 SRAM data pins over their slew limit at slow (0.645 ns against 0.595)
+    repair     29 clock-pin buffers, setup +0.152 ns after resizing, drivers of the SRAM data pins up a step,
+               no buffering on the estimate, 398 nets touched
+    round 1    setup +0.186 ns; hold -0.032 ns at fast on 9 endpoints (SRAM read-pending flags again);
+               one SRAM data pin at 0.5999 ns against 0.5952
+    frozen     ports, logic, pins, pin order and outline kept (sign-off's frozen and placement checks pass)
+    changes    48 cells added, 0 removed, 57 resized of 125,818: 0.083% (scripts/check_eco_share.py, PASS)
+    banned     0 (scripts/check_banned_cells.tcl)
+
+A second round would meet what the second frozen round met; the loop was given
+one round to fit the session.

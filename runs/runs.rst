@@ -182,3 +182,13 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF FAIL
      - 2.36 before the tree
      - ``close_6.rst``
+   * - close_7
+     - ``2877997`` on ``close_6``
+     - fourth repair round, sign-off timing and clocks
+     - +0.285
+     - 0
+     - met (+0.030)
+     - 0
+     - not run at landing
+     - 2.36 before the tree
+     - ``close_6.rst``

@@ -11,14 +11,15 @@ Routed layout of run `close_6` (Metal2 red, Metal3 green, Metal4 blue, Metal5 ye
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
 **The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree (run `route_5`),
-routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run `close_5`) and one
-round of the revised repair of this pass (run `close_6`, flow at commit `2877997`). A whole `signoff run` on
-`close_6` (configuration at `2877997`, recorded in `runs/signoff.csv`) ends in SIGNOFF FAIL: setup is met in
-every mode at every corner for the first time (+0.274 ns worst at slow) and clock-pin slew passes, but hold
-misses by 0.020 ns at fast on 7 SRAM read-pending flags and one port register (`seed_ready`) lies 0.642 ns from
-the mean clock arrival against 0.5; both were made by this round's clock-pin buffers and stand in
-`signoff/pending` (the run itself was judged against the older rows, so it also lists those as to remove).
-The figures in this README come from the commits named in `runs/runs.rst`.
+routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run `close_5`) and two
+rounds of the revised repair of this pass (runs `close_6` and `close_7`, flow at commit `2877997`). A whole
+`signoff run` on `close_6` (recorded in `runs/signoff.csv`) ended in SIGNOFF FAIL with 27 checks passing, DRC,
+LVS, IR and power among them: setup met everywhere for the first time, clock-pin slew met, and hold 0.020 ns
+short at fast on 7 SRAM read-pending flags. The next round, `close_7`, meets setup (+0.285 ns) and hold (+0.030
+ns) in every mode at every corner on sign-off's own timing, with slew, capacitance, fanout and clock-pin slew
+passing; one port register (`seed_ready`) stays 0.642 ns from the mean clock arrival against 0.5, on the only row
+of `signoff/pending`. The whole sign-off of `close_7` had not finished when this landed. The figures in this
+README come from the commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -28,16 +29,16 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 ## Targets and results
 
 Figures come from run `close_6` (the whole `signoff run` of the closed layout, and the project's checks on it)
-unless the row says otherwise. `runs/close_6.rst` records the run and `runs/runs.rst` gives each run's commit.
+unless the row names `close_7` (sign-off's parasitics, slack, electrical and clocks checks on it). `runs/close_6.rst` records the run and `runs/runs.rst` gives each run's commit.
 `runs/signoff.csv` is sign-off's record of the whole run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, both modes, slow corner | slack >= 0 | met, +0.274 ns at slow (worst of both modes); -0.122 ns on 3 endpoints on `close_5`, -0.578 ns on 9 before any repair | sign-off |
-| Hold, both modes, every corner | slack >= 0 | -0.020 ns at fast on 7 SRAM read-pending flags (pending); +0.040 ns on `close_5` | sign-off |
+| Setup, both modes, slow corner | slack >= 0 | met: +0.285 ns on `close_7`, +0.274 ns on `close_6`; -0.122 ns on 3 endpoints on `close_5`, -0.578 ns on 9 before any repair | sign-off |
+| Hold, both modes, every corner | slack >= 0 | met on `close_7`: +0.030 ns at fast, +0.080 typical, +0.116 slow; -0.020 ns at fast on 7 SRAM read-pending flags on `close_6` | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
 | Clock-pin slew at typical | at most 150 ps | pass; 236.7 ps on 18 of 13,910 register clock pins on `close_5` | sign-off |
-| Port registers near the mean clock arrival | within 0.5 ns | 0.642 ns at slow on 1 of 507 (`seed_ready`, pending), pass at typical and fast; 0.355 ns on `close_5` | sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.642 ns at slow on 1 of 507 (`seed_ready`, pending) on `close_6` and `close_7`, pass at typical and fast; 0.355 ns on `close_5` | sign-off |
 | Register clock insertion and skew | reported | slow 4.611 and 1.211 ns, typical 2.844 and 0.738 ns, fast 1.887 and 0.537 ns (the clock-pin buffers made the latest registers later); 4.366 and 0.965 ns at slow on `close_5` | `scripts/check_clock_tree.tcl` |
 | SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.315 ns at slow, 0.828 ns at typical, 0.552 ns at fast | `scripts/check_clock_tree.tcl` |
 | Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail at typical, fed at the TopMetal1 pins, at 53.9 mW of workload power | sign-off |
@@ -51,7 +52,7 @@ unless the row says otherwise. `runs/close_6.rst` records the run and `runs/runs
 | Seed interval x `MAC_COLUMNS` | at most 384 | 82.08 x 4 = 328 | bench run `workload` |
 | Line and branch coverage | 90% each | 99.58%, 98.77% | sign-off, coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off, mutants |
-| ECO: all of the above, changes, banned cells | as above, 8%, 0 | not run on the closed layout (see Status) | |
+| ECO: all of the above, changes, banned cells | as above, 8%, 0 | not run on the final frozen layout; a one-round trial from `close_5`: setup +0.186 ns, hold -0.032 ns at fast, one SRAM data pin 4.7 ps over its slew limit, 0.083% of cells changed, no banned cell (see Status) | sign-off, `scripts/check_eco_share.py` |
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as a release run of over 10,000 cells
 leaves them out. On `close_1` they ran for over two hours: four of the six extra decks and all main decks found
@@ -78,20 +79,22 @@ Closed:
 
 Open:
 
-- Hold and port skew of `close_6` (pending rows): this round's clock-pin buffers delayed seven SRAM read-pending
-  flags' clocks past their hold margin at fast (-0.020 ns) and `seed_ready` past the port window at slow. A fourth
-  repair round on `close_6`'s extraction was started to mend the hold misses; it had not finished when these
-  figures landed. The port register needs its buffer at the driving end of its long clock wire, or a driver of
-  its own (`runs/close_6.rst`).
+- Port skew (pending row): `seed_ready`'s clock-pin buffer, placed beside the register at the end of a long wire
+  with 0.37 ns of slew at slow, added 0.29 ns and took it 0.642 ns from the mean. The fix is to place such a
+  buffer at the driving end of the wire, or to give port registers a driver of their own (`runs/close_6.rst`).
+  The same buffers raised register insertion at slow from 4.366 to 4.611 ns and skew from 0.965 to 1.211 ns.
+- The whole sign-off of `close_7`: DRC, LVS, IR, power and the rest were last judged on `close_6`.
 - `make signoff` has not yet run end to end in one go: the tree stage onward ran from a copied placement in the
   previous pass, and the repair rounds of `close_5` and `close_6` were started by hand; `close_6`'s round also
   needed the resume script after its first tries (`runs/close_6.rst`). A full rebuild takes about seven hours
   here, longer than a session.
 - The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): `make
   signoff` now builds the ECO from the frozen layout and runs its sign-off and checks. The ECO has not yet run on
-  the final frozen layout. A trial with `close_5` as its start (`make eco ECO_FROZEN=... ECO_ROUNDS=1`) read
-  -0.589 ns setup on 30 endpoints and 18 SRAM data pins over their slew limit at slow under the updated rules,
-  before repair; its repair round had not finished when these figures landed.
+  the final frozen layout. A one-round trial from `close_5` (`runs/close_6.rst`): -0.589 ns setup on 30 endpoints
+  and 18 SRAM data pins over their slew limit before repair under the updated rules; after one round setup
+  +0.186 ns, hold -0.032 ns at fast on 9 SRAM read-pending flags, one data pin 4.7 ps over its slew limit; frozen
+  ports, logic, pins, pin order and outline kept; 48 cells added and 57 resized (0.083%); no banned cell. The
+  ECO's whole sign-off and the project's checks on it have not run.
 - Timing and IR tables: `doc/signoff_tables.rst` (generated by `scripts/signoff_tables.py`) holds the frozen
   `close_6`: timing of both modes at three corners and IR at typical. The ECO's rows and the IR runs at slow and
   fast (`signoff/drawknife_kf_ir_slow.toml`, `signoff/drawknife_kf_ir_fast.toml` and the ECO's pair) are not yet run.
