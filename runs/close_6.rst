@@ -130,6 +130,16 @@ Sign-off, ``--only parasitics,slack,electrical,clocks``::
     electrical slew, capacitance and fanout pass
     clocks     clock-pin slew passes; port registers: seed_ready 0.642 ns from the mean at slow (pending)
 
+The project's checks on ``close_7``'s repaired database with that extraction::
+
+    reset X (routed netlist)   0 of 1,128 samples unknown        PASS
+    scan shift                 9 chains, 8 x 1,722 or 1,723 and 133 PASS
+    hold buffers               1.83% of cell area                PASS
+    banned cells               0                                 PASS
+    clock tree, slow           insertion 4.613, skew 1.212, SRAM lead 1.301 ns
+    clock tree, typical        insertion 2.845, skew 0.739, SRAM lead 0.822 ns
+    clock tree, fast           insertion 1.888, skew 0.537, SRAM lead 0.552 ns
+
 A whole sign-off of ``close_7`` was started at the end of the session.
 
 ECO trial on close_5
