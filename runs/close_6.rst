@@ -139,6 +139,8 @@ The project's checks on ``close_7``'s repaired database with that extraction::
     clock tree, slow           insertion 4.613, skew 1.212, SRAM lead 1.301 ns
     clock tree, typical        insertion 2.845, skew 0.739, SRAM lead 0.822 ns
     clock tree, fast           insertion 1.888, skew 0.537, SRAM lead 0.552 ns
+    idle power                 8.21% of full load (typical, standard cells) PASS
+    TopMetal2 spacing          0 (final GDS)                     PASS
 
 A whole sign-off of ``close_7`` was started at the end of the session.
 
