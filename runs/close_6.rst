@@ -142,7 +142,12 @@ The project's checks on ``close_7``'s repaired database with that extraction::
     idle power                 8.21% of full load (typical, standard cells) PASS
     TopMetal2 spacing          0 (final GDS)                     PASS
 
-A whole sign-off of ``close_7`` was started at the end of the session.
+Whole ``signoff run`` of ``close_7`` (configuration at ``20eda41``, ``--record``,
+twelve jobs)::
+
+    SIGNOFF OPEN: 28 checks pass (slack, electrical, DRC main deck, LVS, IR 0.17% / 2.08 mV, power 53.9 mW,
+                  gatesim, equiv, rtl, mutants, coverage, goals and the rest); clocks open on the pending
+                  port-skew row (seed_ready 0.642 ns from the mean at slow)
 
 ECO trial on close_5
 --------------------

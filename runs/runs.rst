@@ -184,11 +184,11 @@ made the run.
      - ``close_6.rst``
    * - close_7
      - ``2877997`` on ``close_6``
-     - fourth repair round, sign-off timing and clocks
+     - fourth repair round, whole sign-off at ``20eda41``
      - +0.285
      - 0
      - met (+0.030)
      - 0
-     - not run at landing
+     - 0 (main deck), LVS pass; SIGNOFF OPEN
      - 2.36 before the tree
      - ``close_6.rst``

@@ -5,21 +5,20 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![routed layout of run close_6, Metal2 to Metal5](runs/layout.png)
+![routed layout of run close_7, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `close_6` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
+Routed layout of run `close_7` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
 **The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree (run `route_5`),
 routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run `close_5`) and two
 rounds of the revised repair of this pass (runs `close_6` and `close_7`, flow at commit `2877997`). A whole
-`signoff run` on `close_6` (recorded in `runs/signoff.csv`) ended in SIGNOFF FAIL with 27 checks passing, DRC,
-LVS, IR and power among them: setup met everywhere for the first time, clock-pin slew met, and hold 0.020 ns
-short at fast on 7 SRAM read-pending flags. The next round, `close_7`, meets setup (+0.285 ns) and hold (+0.030
-ns) in every mode at every corner on sign-off's own timing, with slew, capacitance, fanout and clock-pin slew
-passing; one port register (`seed_ready`) stays 0.642 ns from the mean clock arrival against 0.5, on the only row
-of `signoff/pending`. The whole sign-off of `close_7` had not finished when this landed. The figures in this
-README come from the commits named in `runs/runs.rst`.
+`signoff run` on `close_7` (configuration at `20eda41`, recorded in `runs/signoff.csv`) ends in **SIGNOFF OPEN**:
+28 checks pass, among them slack (setup +0.285 ns and hold +0.030 ns in both modes at every corner), electrical,
+DRC, LVS, IR (0.17%), power (53.9 mW), gatesim, equiv and rtl; clocks fails only on the one row of
+`signoff/pending`: a port register (`seed_ready`) 0.642 ns from the mean clock arrival at slow against 0.5. The
+ECO of the kit update has not yet run on this layout. The figures in this README come from the commits named in
+`runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -28,8 +27,8 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-Figures come from run `close_6` (the whole `signoff run` of the closed layout, and the project's checks on it)
-unless the row names `close_7` (sign-off's parasitics, slack, electrical and clocks checks on it). `runs/close_6.rst` records the run and `runs/runs.rst` gives each run's commit.
+Figures come from run `close_7` (the whole `signoff run` of the closed layout, and the project's checks on it)
+unless the row names another run. `runs/close_6.rst` records `close_6` and `close_7` and `runs/runs.rst` gives each run's commit.
 `runs/signoff.csv` is sign-off's record of the whole run.
 
 | Target | Limit | Measured | Source |
@@ -39,12 +38,12 @@ unless the row names `close_7` (sign-off's parasitics, slack, electrical and clo
 | Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
 | Clock-pin slew at typical | at most 150 ps | pass; 236.7 ps on 18 of 13,910 register clock pins on `close_5` | sign-off |
 | Port registers near the mean clock arrival | within 0.5 ns | 0.642 ns at slow on 1 of 507 (`seed_ready`, pending) on `close_6` and `close_7`, pass at typical and fast; 0.355 ns on `close_5` | sign-off |
-| Register clock insertion and skew | reported | slow 4.611 and 1.211 ns, typical 2.844 and 0.738 ns, fast 1.887 and 0.537 ns (the clock-pin buffers made the latest registers later); 4.366 and 0.965 ns at slow on `close_5` | `scripts/check_clock_tree.tcl` |
-| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.315 ns at slow, 0.828 ns at typical, 0.552 ns at fast | `scripts/check_clock_tree.tcl` |
+| Register clock insertion and skew | reported | slow 4.613 and 1.212 ns, typical 2.845 and 0.739 ns, fast 1.888 and 0.537 ns (the clock-pin buffers made the latest registers later); 4.366 and 0.965 ns at slow on `close_5` | `scripts/check_clock_tree.tcl` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.301 ns at slow, 0.822 ns at typical, 0.552 ns at fast | `scripts/check_clock_tree.tcl` |
 | Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail at typical, fed at the TopMetal1 pins, at 53.9 mW of workload power | sign-off |
 | DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | sign-off |
 | Idle power against full load | at most 15% | 8.21% (typical corner, standard cells) | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | 1.81% | `scripts/check_hold_buffers.tcl` |
+| Hold buffers | under 8% of cell area | 1.83% | `scripts/check_hold_buffers.tcl` |
 | Scan shift through all nine chains | every chain | all nine pass (8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`) | `scripts/check_scan_shift.py` |
 | No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
 | Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2 is drawn) | project checks |
@@ -83,7 +82,6 @@ Open:
   with 0.37 ns of slew at slow, added 0.29 ns and took it 0.642 ns from the mean. The fix is to place such a
   buffer at the driving end of the wire, or to give port registers a driver of their own (`runs/close_6.rst`).
   The same buffers raised register insertion at slow from 4.366 to 4.611 ns and skew from 0.965 to 1.211 ns.
-- The whole sign-off of `close_7`: DRC, LVS, IR, power and the rest were last judged on `close_6`.
 - `make signoff` has not yet run end to end in one go: the tree stage onward ran from a copied placement in the
   previous pass, and the repair rounds of `close_5` and `close_6` were started by hand; `close_6`'s round also
   needed the resume script after its first tries (`runs/close_6.rst`). A full rebuild takes about seven hours
@@ -96,7 +94,7 @@ Open:
   ports, logic, pins, pin order and outline kept; 48 cells added and 57 resized (0.083%); no banned cell. The
   ECO's whole sign-off and the project's checks on it have not run.
 - Timing and IR tables: `doc/signoff_tables.rst` (generated by `scripts/signoff_tables.py`) holds the frozen
-  `close_6`: timing of both modes at three corners and IR at typical. The ECO's rows and the IR runs at slow and
+  `close_7`: timing of both modes at three corners and IR at typical. The ECO's rows and the IR runs at slow and
   fast (`signoff/drawknife_kf_ir_slow.toml`, `signoff/drawknife_kf_ir_fast.toml` and the ECO's pair) are not yet run.
 - Release 1.0 is not declared: the design is not signed off and the ECO has not run on the final frozen layout.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
