@@ -1,6 +1,6 @@
 #!/bin/sh
 # POST-ROUTE REPAIR LOOP
-# Each round times the layout on sign-off's own extraction. Once slack and electrical pass, the loop stops;
+# Each round times the layout on sign-off's own extraction. Once slack, electrical and clocks pass, the loop stops;
 # otherwise flow/eco_repair.tcl repairs on that extraction and routes the touched nets again. The last layout goes
 # on to the final report and GDS whatever the outcome, and sign-off then judges it.
 # Arguments: sign-off configuration, routed results folder, repaired results folder, work folder, rounds. The
@@ -24,7 +24,7 @@ round=0
 while :; do
   timing=$work/timing_$round
   status=0
-  $SIGNOFF run "$config" -j "$JOBS" $SIGNOFF_VARS -D results="$current" --only parasitics,slack,electrical \
+  $SIGNOFF run "$config" -j "$JOBS" $SIGNOFF_VARS -D results="$current" --only parasitics,slack,electrical,clocks \
     --out "$timing" > "$work/timing_$round.log" 2>&1 || status=$?
   tail -n 12 "$work/timing_$round.log"
   if [ "$status" -gt 1 ]; then

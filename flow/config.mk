@@ -120,6 +120,9 @@ export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 40
 # Register clock pins over CLOCK_SLEW_TARGET on the extraction share a new buffer within this many um.
 export CLOCK_PIN_CLUSTER = 40
+# A port register later than the mean clock arrival by more than this (ns, slow, extracted) has its clock-pin buffer
+# fed one level higher up the tree (sign-off allows 0.5 ns).
+export PORT_SKEW_TARGET = 0.4
 
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.

@@ -126,7 +126,165 @@ proc clock_pin_repair {target cluster} {
   }
   return $inserted
 }
-if {[clock_pin_repair $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_PIN_CLUSTER)] > 0} {
+
+# PORT REGISTERS ON LATE BRANCHES
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival at every corner. A clock-pin
+# buffer from above hangs at the far end of a long leaf wire of the lone-register tree, whose driver is slow under
+# that wire's load: on close_6 and close_7 seed_ready arrived 0.64 ns after the mean at slow (0.36 ns on close_5,
+# before its buffer), and hit_ready 0.45 ns. A port register later than the mean by more than PORT_SKEW_TARGET at
+# slow, whose clock pin hangs on such a single-purpose buffer, gets that buffer fed one level higher up the tree,
+# through a drive-8 buffer of its own placed beside the tree buffer that it skips, which drives the long wire alone.
+proc port_sequential {master} {
+  return [regexp {^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|RM_)} $master]
+}
+
+# Registers that capture from an input port or launch to an output port through logic alone, found by walking the
+# netlist from the ports; the clocks, the reset and the scan ports are left out.
+proc port_registers {block} {
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(scan_|clk$|reg_clk$|rst)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  while {[llength $forward] > 0} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen f[$net getName]]} {
+      continue
+    }
+    dict set seen f[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[port_sequential [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend forward [$out getNet]
+        }
+      }
+    }
+  }
+  while {[llength $backward] > 0} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen b[$net getName]]} {
+      continue
+    }
+    dict set seen b[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[port_sequential $master]} {
+        if {![string match RM_* $master]} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
+          lappend backward [$in getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc port_clock_repair {window} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  set arrivals [dict create]
+  foreach pin [get_pins [all_registers -clock clk -edge_triggered -clock_pins]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrivals [[sta::sta_to_db_inst $cell] getName] $arrival
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set ports [port_registers $block]
+  puts [format "port clock repair: mean arrival %.3f ns at %d registers; %d port registers" $mean $count [llength $ports]]
+  set moved {}
+  foreach name $ports {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![dict exists $arrivals $name]} {
+      continue
+    }
+    set arrival [dict get $arrivals $name]
+    if {$arrival - $mean <= $window} {
+      continue
+    }
+    set buffer [[net_driver_iterm [$clock_pin getNet]] getInst]
+    set tree [net_driver_iterm [[$buffer findITerm A] getNet]]
+    set report [format "port clock repair: %s %.3f ns after the mean" $name [expr {$arrival - $mean}]]
+    if {![string match clkpin_buf* [$buffer getName]] || $tree eq "" || \
+        ![string match sg13g2_buf_* [[[$tree getInst] getMaster] getName]]} {
+      puts "$report, not behind a clock-pin buffer on a tree buffer: left"
+      continue
+    }
+    if {[$buffer getName] in $moved} {
+      continue
+    }
+    set tree [$tree getInst]
+    set upper [[$tree findITerm A] getNet]
+    set pin_a [$buffer findITerm A]
+    $pin_a disconnect
+    $pin_a connect $upper
+    set location [$tree getLocation]
+    set made [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name port_clkbuf -net_name port_clkbuf_net]
+    if {[catch {set branch [sta::sta_to_db_inst $made]}]} {
+      set branch $made
+    }
+    if {$branch eq "NULL" || [[$branch findITerm X] getNet] eq "NULL"} {
+      error "port clock repair: no branch buffer for [$buffer getName]"
+    }
+    [[$branch findITerm X] getNet] setSigType CLOCK
+    puts "$report: [$buffer getName] now fed from [$upper getName] through [$branch getName] beside [$tree getName]"
+    lappend moved [$buffer getName]
+  }
+  puts "port clock repair: [llength $moved] clock-pin buffers moved up the tree"
+  return [llength $moved]
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set clock_pins_repaired [clock_pin_repair $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_PIN_CLUSTER)]
+if {$clock_pins_repaired > 0} {
+  read_extracted
+}
+if {[port_clock_repair $::env(PORT_SKEW_TARGET)] > 0} {
   read_extracted
 }
 

@@ -28,7 +28,7 @@ routed:
 
 # POST-ROUTE REPAIR
 # The variant 'closed' starts from the routed database and repairs it in rounds on sign-off's extraction
-# (flow/close_loop.sh, flow/eco_repair.tcl) until slack and electrical pass or CLOSE_ROUNDS have run, then goes on
+# (flow/close_loop.sh, flow/eco_repair.tcl) until slack, electrical and clocks pass or CLOSE_ROUNDS have run, then goes on
 # to the final report and GDS.
 CLOSE_ROUNDS = 3
 CLOSE_WORK = $(FLOW_WORK)/close

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Exit 0 when sign-off's slack and electrical checks in REPORT passed every item, 1 when an item missed, 2 when
-the report cannot be read or lacks either check. An item that only asks for a pending row to be removed is not a
+"""Exit 0 when sign-off's slack, electrical and clocks checks in REPORT passed every item, 1 when an item missed, 2
+when the report cannot be read or lacks one of those checks. An item that only asks for a pending row to be removed is not a
 miss of the layout."""
 import json
 import sys
 
-CHECKS = ("slack", "electrical")
+CHECKS = ("slack", "electrical", "clocks")
 
 try:
     report = json.load(open(sys.argv[1]))
