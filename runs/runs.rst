@@ -192,3 +192,13 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF OPEN
      - 2.36 before the tree
      - ``close_6.rst``
+   * - close_8
+     - ``e0d916d``, from an empty build folder
+     - ``make closed``: RTL to routed, two repair rounds, GDS
+     - +0.253
+     - 0
+     - met (+0.021)
+     - 0
+     - whole sign-off: see ``close_8.rst``
+     - 2.36 before the tree
+     - ``close_8.rst``

@@ -1,0 +1,82 @@
+Sixth pass: the whole layout rebuilt, port registers moved up the tree
+=====================================================================
+
+Run ``close_8``: ``make closed`` at ``e0d916d`` on a build folder that started
+empty (this session's machine had none of the earlier databases), eight
+threads: synthesis, floorplan, placement, the budgeted tree, routing, then the
+post-route repair loop (``flow/close_loop.sh``) with sign-off's extraction in
+every round, and the final GDS. It is the first time the layout ran from RTL to
+the closed GDS in one ``make``; earlier closed layouts (``close_5`` to
+``close_7``) were repair rounds started by hand on ``route_5``.
+
+What changed
+------------
+
+``close_7``'s one open row was ``seed_ready`` 0.642 ns after the mean register
+clock arrival at slow (limit 0.5). A probe on ``close_7``'s database with
+sign-off's slow extraction (OpenROAD by hand, not kept) showed why: the
+register sits at the end of a 0.45 pF leaf wire of the lone-register tree
+(``clknet_2_3_0_clk_regs``, 0.37 ns of slew at slow), and the repair's
+clock-pin buffer beside it turned that slow edge into 0.29 ns more delay.
+``hit_ready`` was 0.48 ns after the mean in the probe's timer for the same
+reason. All other port registers were within +0.33 ns.
+
+* ``flow/eco_repair.tcl`` finds the registers on port paths by walking the
+  netlist from the ports (588 of them, clocks, reset and scan ports left out).
+  A port register later than the mean by more than ``PORT_SKEW_TARGET``
+  (0.4 ns, ``flow/config.mk``) whose clock pin hangs on a clock-pin buffer gets
+  that buffer fed from the input of the tree buffer above it, through a
+  drive-8 buffer of its own placed beside that tree buffer: the long wire is
+  then driven alone by a strong buffer with a sharp input edge.
+* The loop now runs sign-off's ``clocks`` check beside ``slack`` and
+  ``electrical``, and goes on until all three pass.
+
+Stage times
+-----------
+
+From the flow's own table (seconds, eight threads)::
+
+    synthesis 147, floorplan 30, global placement 663, resizing 106, detailed placement 97,
+    tree 274, global route 1,106, detailed route and antenna repair 5,710, fill and final report 596
+    total to the routed database: 8,732 s (2 h 25 min)
+
+Rounds of the loop
+------------------
+
+Round 0 is the routed database; its sign-off figures repeat ``route_5``'s
+first round of ``close_5`` to the last digit (``route_5.rst``), so the rebuild
+from RTL repeats the earlier layout::
+
+    round 0   setup -0.578 ns (9 endpoints), hold -0.108 ns at fast (30), 2 SRAM data pins over slew at slow,
+              20 register clock pins over 150 ps at typical (242.8 ps); port skew passes
+    repair 1  34 clock-pin buffers for register clock pins over 0.19 ns at slow;
+              port registers: seed_ready 0.605 and hit_ready 0.477 ns after the mean in the repair's timer,
+              both clock-pin buffers moved up the tree; 24 cells up and 8 pin swaps, setup +0.261 ns on the
+              extraction read again; 461 hold buffers; 2 SRAM data-pin drivers up a step; 2,131 nets touched;
+              detailed route 9,773 / 8,269 / 8,237 / 68 / 0 markers, 11 antenna diodes, rerouted clean
+    round 1   setup +0.170 ns; hold -0.025 ns at fast on 14 endpoints (SRAM read-pending flags, both modes);
+              slew, capacitance, fanout and clock-pin slew pass; port skew 0.347 ns at slow
+              (seed_ready at 4.077 against a mean of 3.730, 0 of 507 over)
+    repair 2  no clock pin over 0.19 ns, no port register over 0.4 ns; 4 cells up and 2 pin swaps, setup
+              +0.280 ns on the extraction read again; 5 hold buffers (+0.050 ns in the repair's view, -0.006 ns
+              once the extraction was read again); no pin over its limits; 258 nets touched;
+              detailed route 4,117 / 3,873 / 3,873 / 103 / 0 markers, 4 antenna diodes,
+              rerouted 44 / 4 / 0
+    round 2   slack, electrical and clocks pass: setup +0.253 ns, hold +0.021 ns (worst of both modes and three
+              corners); port skew at slow 0.345 ns (seed_ready at 4.073, mean 3.728), 0.220 typical, 0.187 fast
+
+The loop stopped after round 2 and wrote the final GDS. The pending list's one
+row (port skew) was removed, as sign-off asked in rounds 1 and 2.
+
+The project's checks on ``close_8`` (``make -k check-project`` with the
+extraction of the loop's round-2 timing, ``build/flow/close/timing_2``, which
+is the final database's layout)::
+
+    reset X (RTL and routed netlist)  0 of 1,128 samples unknown   PASS
+    scan shift                 9 chains, 7 x 1,722, 1 x 1,723 and 133 PASS
+    hold buffers               1.85% of cell area                PASS
+    banned cells               0                                 PASS
+    clock tree, slow           insertion 4.623, skew 1.244, SRAM lead 1.313 ns (at least 1.0) PASS
+    clock tree, typical        insertion 2.851, skew 0.759, SRAM lead 0.830 ns
+    clock tree, fast           insertion 1.891, skew 0.543, SRAM lead 0.559 ns
+    TopMetal2 spacing          0 (final GDS)                     PASS

@@ -5,20 +5,21 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![routed layout of run close_7, Metal2 to Metal5](runs/layout.png)
+![routed layout of run close_8, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `close_7` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
+Routed layout of run `close_8` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
-**The design is not signed off.** The frozen RTL has been taken through the budgeted clock tree (run `route_5`),
-routed, and closed by two rounds of the post-route repair loop on sign-off's extraction (run `close_5`) and two
-rounds of the revised repair of this pass (runs `close_6` and `close_7`, flow at commit `2877997`). A whole
-`signoff run` on `close_7` (configuration at `20eda41`, recorded in `runs/signoff.csv`) ends in **SIGNOFF OPEN**:
-28 checks pass, among them slack (setup +0.285 ns and hold +0.030 ns in both modes at every corner), electrical,
-DRC, LVS, IR (0.17%), power (53.9 mW), gatesim, equiv and rtl; clocks fails only on the one row of
-`signoff/pending`: a port register (`seed_ready`) 0.642 ns from the mean clock arrival at slow against 0.5. The
-ECO of the kit update has not yet run on this layout. The figures in this README come from the commits named in
-`runs/runs.rst`.
+**The frozen layout now rebuilds from RTL to the closed GDS in one `make`.** Run `close_8` is `make closed` at
+commit `e0d916d` on a build folder that started empty: synthesis to the routed database in 2 h 25 min, then two
+rounds of the post-route repair loop on sign-off's extraction, which now also moves the clock-pin buffers of late
+port registers up the tree (`runs/close_8.rst`). The loop's last sign-off timing of `close_8` (`--only
+parasitics,slack,electrical,clocks`) passes slack (setup +0.253 ns, hold +0.021 ns in both modes at every
+corner), electrical and clocks (port registers within 0.345 ns of the mean clock arrival at slow, where
+`close_7` had 0.642); the pending list is empty. The whole `signoff run` of `close_8` and the ECO of the kit update
+on it are recorded in `runs/close_8.rst` as they finish; until the README's table names `close_8`'s whole run, the
+last whole run is `close_7`'s (SIGNOFF OPEN on the port-skew row alone). The figures in this README come from the
+commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -78,10 +79,10 @@ Closed:
 
 Open:
 
-- Port skew (pending row): `seed_ready`'s clock-pin buffer, placed beside the register at the end of a long wire
-  with 0.37 ns of slew at slow, added 0.29 ns and took it 0.642 ns from the mean. The fix is to place such a
-  buffer at the driving end of the wire, or to give port registers a driver of their own (`runs/close_6.rst`).
-  The same buffers raised register insertion at slow from 4.366 to 4.611 ns and skew from 0.965 to 1.211 ns.
+- Port skew, open on `close_6` and `close_7`, passes on `close_8` (0.345 ns at slow): the repair now feeds a late
+  port register's clock-pin buffer from one level higher up the tree, through a drive-8 buffer of its own at the
+  driving end of the long wire (`runs/close_8.rst`). Register insertion and skew at slow stay where the clock-pin
+  buffers took them on `close_6` (4.623 and 1.244 ns on `close_8`).
 - `make signoff` has not yet run end to end in one go: the tree stage onward ran from a copied placement in the
   previous pass, and the repair rounds of `close_5` and `close_6` were started by hand; `close_6`'s round also
   needed the resume script after its first tries (`runs/close_6.rst`). A full rebuild takes about seven hours
