@@ -80,3 +80,16 @@ is the final database's layout)::
     clock tree, typical        insertion 2.851, skew 0.759, SRAM lead 0.830 ns
     clock tree, fast           insertion 1.891, skew 0.543, SRAM lead 0.559 ns
     TopMetal2 spacing          0 (final GDS)                     PASS
+    idle power                 8.27% of full load (typical, standard cells; idle 4.507 mW) PASS
+
+Whole ``signoff run`` of ``close_8`` (configuration at ``8db0f56``, ``--record``,
+six jobs, beside the ECO's first round)::
+
+    SIGNOFF PASS: 29 checks pass; not applicable: frozen, rebuilt, levels, faults, record
+    slack      setup +0.253 ns slow, +2.111 typical, +2.988 fast; hold +0.094 slow, +0.066 typical, +0.021 fast
+               (both modes alike; the fast hold path is an SRAM read-pending flag)
+    clocks     port registers 0.345 ns at slow (seed_ready), 0.220 typical, 0.187 fast; clock-pin slew 117.7 ps
+    electrical slew, capacitance and fanout pass
+    DRC        main deck, 0 markers; LVS 604,719 instances, 125,741 nets, 267 ports, no fault
+    IR         0.173% (2.08 mV) VDD, 0.166% (1.99 mV) VSS at typical; power 53.84 mW on the workload
+    function   bench, gatesim, equiv, rtl; coverage 99.58% lines, 98.77% branches; mutants 28 of 30, 20 of 20

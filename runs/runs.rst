@@ -194,11 +194,11 @@ made the run.
      - ``close_6.rst``
    * - close_8
      - ``e0d916d``, from an empty build folder
-     - ``make closed``: RTL to routed, two repair rounds, GDS
+     - ``make closed``: RTL to routed, two repair rounds, GDS; whole sign-off at ``8db0f56``
      - +0.253
      - 0
      - met (+0.021)
      - 0
-     - whole sign-off: see ``close_8.rst``
+     - 0 (main deck), LVS pass; SIGNOFF PASS
      - 2.36 before the tree
      - ``close_8.rst``

@@ -7,17 +7,17 @@ drawknife_kf,bench_load_start_ns,97665
 drawknife_kf,bench_mac_columns,4
 drawknife_kf,bench_seed_interval_cycles,82.08
 drawknife_kf,bench_two_seed_interval_cycles,181.67
-drawknife_kf,cell_area_um2,1.90982e+06
+drawknife_kf,cell_area_um2,1.90751e+06
 drawknife_kf,core_area_um2,4.37118e+06
 drawknife_kf,die_area_um2,4.46244e+06
-drawknife_kf,excepted_endpoints,3074
+drawknife_kf,excepted_endpoints,3072
 drawknife_kf,exceptions,18
-drawknife_kf,hold_slack_ns,0.030355
+drawknife_kf,hold_slack_ns,0.020781
 drawknife_kf,max_delays_ns,8.51
 drawknife_kf,period_ns,8.51
-drawknife_kf,power_mw,53.886
+drawknife_kf,power_mw,53.8428
 drawknife_kf,seed_interval_column_cycles,328.32
-drawknife_kf,setup_slack_ns,0.285111
+drawknife_kf,setup_slack_ns,0.252686
 drawknife_kf,synth_cells,186256
-drawknife_kf,timed_endpoints,60118
-drawknife_kf,wire_length_um,6.38206e+06
+drawknife_kf,timed_endpoints,60117
+drawknife_kf,wire_length_um,6.36104e+06

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Timing and IR tables of the hand-off notes, generated from sign-off's report.json.
 
-Usage: signoff_tables.py --out FILE LABEL=REPORT [LABEL=REPORT ...]
+Usage: signoff_tables.py --out FILE [--ir LABEL=REPORT ...] LABEL=REPORT [LABEL=REPORT ...]
 
 Each LABEL names a layout (for example 'frozen, run close_6') and REPORT is the report.json of a sign-off run on
 it. The timing table gives, for each mode and corner, the worst setup and hold slack and the number of setup
 endpoints that miss, from sign-off's slack check; the IR table gives sign-off's static drop per supply net at the
-corner that sign-off's power check uses. The output file says that it is generated and from what.
+corner that sign-off's power check uses. A report given with --ir comes from a run of the power and IR checks
+alone (another corner's configuration) and adds IR rows only. The output file says that it is generated and from
+what.
 
 Exits 1 when a report lacks the slack or IR sections, or a line in them cannot be read: a table with a hole is
 never written.
@@ -83,6 +85,8 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ir", action="append", default=[], metavar="LABEL=REPORT",
+                        help="a report of the power and IR checks alone: IR rows only")
     parser.add_argument("reports", nargs="+", metavar="LABEL=REPORT")
     args = parser.parse_args()
 
@@ -90,13 +94,14 @@ def main():
     ir = []
     sources = []
     try:
-        for spec in args.reports:
+        for spec in args.reports + args.ir:
+            ir_only = spec in args.ir and spec not in args.reports
             if "=" not in spec:
                 raise Unreadable(f"argument {spec!r} is not LABEL=REPORT")
             label, path = spec.split("=", 1)
             report = load(path)
             sources.append(f"{label} (sign-off {report.get('version', '?')}, verdict {report.get('verdict', '?')})")
-            for (mode, corner), entry in sorted(slack_rows(report, path).items()):
+            for (mode, corner), entry in ([] if ir_only else sorted(slack_rows(report, path).items())):
                 timing.append([label, mode, corner, f"{entry['setup']:+.3f}", str(entry["setup_missed"]),
                                f"{entry['hold']:+.3f}", str(entry["hold_missed"])])
             for name, status, text in ir_rows(report, path):

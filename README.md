@@ -10,15 +10,16 @@ IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 25
 Routed layout of run `close_8` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
-**The frozen layout now rebuilds from RTL to the closed GDS in one `make`.** Run `close_8` is `make closed` at
-commit `e0d916d` on a build folder that started empty: synthesis to the routed database in 2 h 25 min, then two
-rounds of the post-route repair loop on sign-off's extraction, which now also moves the clock-pin buffers of late
-port registers up the tree (`runs/close_8.rst`). The loop's last sign-off timing of `close_8` (`--only
-parasitics,slack,electrical,clocks`) passes slack (setup +0.253 ns, hold +0.021 ns in both modes at every
-corner), electrical and clocks (port registers within 0.345 ns of the mean clock arrival at slow, where
-`close_7` had 0.642); the pending list is empty. The whole `signoff run` of `close_8` and the ECO of the kit update
-on it are recorded in `runs/close_8.rst` as they finish; until the README's table names `close_8`'s whole run, the
-last whole run is `close_7`'s (SIGNOFF OPEN on the port-skew row alone). The figures in this README come from the
+**The frozen design is signed off: SIGNOFF PASS on run `close_8`.** `close_8` is `make closed` at commit `e0d916d`
+on a build folder that started empty: synthesis to the routed database in 2 h 25 min, then two rounds of the
+post-route repair loop on sign-off's extraction, which now also moves the clock-pin buffers of late port registers
+up the tree, and the final GDS (`runs/close_8.rst`). The whole `signoff run` of `close_8` (configuration at
+`8db0f56`, `--record`, recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 29 checks pass, among them slack
+(setup +0.253 ns and hold +0.021 ns in both modes at every corner), clocks (port registers within 0.345 ns of the
+mean arrival, where `close_7` had 0.642), electrical, DRC, LVS, IR (0.17%), power (53.8 mW), gatesim, equiv, rtl,
+mutants and coverage; the pending list is empty, and the project's checks pass. It was not made by one `make
+signoff` in one go: `make closed`, `signoff run` and `make check-project` ran one after another in this session,
+and the ECO of the kit update runs on `close_8` after them (see Status). The figures in this README come from the
 commits named in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
@@ -28,24 +29,26 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-Figures come from run `close_7` (the whole `signoff run` of the closed layout, and the project's checks on it)
-unless the row names another run. `runs/close_6.rst` records `close_6` and `close_7` and `runs/runs.rst` gives each run's commit.
-`runs/signoff.csv` is sign-off's record of the whole run.
+Figures come from run `close_8` (`make closed` at `e0d916d` from an empty build folder, the whole `signoff run` of
+it at `8db0f56`, and the project's checks on it) unless the row names another run. `runs/close_8.rst` records it,
+`runs/close_6.rst` the runs before, and `runs/runs.rst` gives each run's commit. `runs/signoff.csv` is sign-off's
+record of `close_8`'s whole run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, both modes, slow corner | slack >= 0 | met: +0.285 ns on `close_7`, +0.274 ns on `close_6`; -0.122 ns on 3 endpoints on `close_5`, -0.578 ns on 9 before any repair | sign-off |
-| Hold, both modes, every corner | slack >= 0 | met on `close_7`: +0.030 ns at fast, +0.080 typical, +0.116 slow; -0.020 ns at fast on 7 SRAM read-pending flags on `close_6` | sign-off |
+| Sign-off verdict, frozen design | SIGNOFF PASS | SIGNOFF PASS on `close_8`: 29 checks pass, 5 not applicable (frozen, rebuilt, levels, faults, record); SIGNOFF OPEN on `close_7` (port skew) | sign-off |
+| Setup, both modes, slow corner | slack >= 0 | met: +0.253 ns on `close_8` (+2.111 typical, +2.988 fast); -0.578 ns on 9 endpoints before any repair | sign-off |
+| Hold, both modes, every corner | slack >= 0 | met: +0.021 ns at fast, +0.066 typical, +0.094 slow on `close_8` | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass | sign-off |
-| Clock-pin slew at typical | at most 150 ps | pass; 236.7 ps on 18 of 13,910 register clock pins on `close_5` | sign-off |
-| Port registers near the mean clock arrival | within 0.5 ns | 0.642 ns at slow on 1 of 507 (`seed_ready`, pending) on `close_6` and `close_7`, pass at typical and fast; 0.355 ns on `close_5` | sign-off |
-| Register clock insertion and skew | reported | slow 4.613 and 1.212 ns, typical 2.845 and 0.739 ns, fast 1.888 and 0.537 ns (the clock-pin buffers made the latest registers later); 4.366 and 0.965 ns at slow on `close_5` | `scripts/check_clock_tree.tcl` |
-| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.301 ns at slow, 0.822 ns at typical, 0.552 ns at fast | `scripts/check_clock_tree.tcl` |
-| Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail at typical, fed at the TopMetal1 pins, at 53.9 mW of workload power | sign-off |
+| Clock-pin slew at typical | at most 150 ps | 117.7 ps; 242.8 ps on 20 of 13,910 register clock pins before the repair | sign-off |
+| Port registers near the mean clock arrival | within 0.5 ns | 0.345 ns at slow (`seed_ready`), 0.220 typical, 0.187 fast, 0 of 507 over; 0.642 ns at slow on `close_7` | sign-off |
+| Register clock insertion and skew | reported | slow 4.623 and 1.244 ns, typical 2.851 and 0.759 ns, fast 1.891 and 0.543 ns | `scripts/check_clock_tree.tcl` |
+| SRAM clock lead over the driving registers | at least 1.0 ns at slow | 1.313 ns at slow, 0.830 ns at typical, 0.559 ns at fast | `scripts/check_clock_tree.tcl` |
+| Static IR drop per rail | at most 3% | 0.17% (2.08 mV) on the worse rail at typical, fed at the TopMetal1 pins, at 53.8 mW of workload power | sign-off |
 | DRC, LVS | no marker | pass, kit's main deck (extra rules left out, see below) | sign-off |
-| Idle power against full load | at most 15% | 8.21% (typical corner, standard cells) | `scripts/check_idle_power.py` |
-| Hold buffers | under 8% of cell area | 1.83% | `scripts/check_hold_buffers.tcl` |
-| Scan shift through all nine chains | every chain | all nine pass (8 x 1,722 or 1,723 on `clk`, 133 on `reg_clk`) | `scripts/check_scan_shift.py` |
+| Idle power against full load | at most 15% | 8.27% (typical corner, standard cells) | `scripts/check_idle_power.py` |
+| Hold buffers | under 8% of cell area | 1.85% | `scripts/check_hold_buffers.tcl` |
+| Scan shift through all nine chains | every chain | all nine pass (7 x 1,722 and 1 x 1,723 on `clk`, 133 on `reg_clk`) | `scripts/check_scan_shift.py` |
 | No control output unknown after reset | 0 | 0 of 1,128 samples, RTL and routed netlist | `scripts/check_reset_x.py` |
 | Banned cells, TopMetal2 spacing | 0, 0 | 0, 0 (no TopMetal2 is drawn) | project checks |
 | Utilization and outline | 54%, aspect at most 1.6 | 54.0%, 1.50; die 2,577.60 x 1,731.24 um (the lock's goal) | floorplan check, sign-off goals |
