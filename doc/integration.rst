@@ -10,10 +10,13 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
 
 These notes give what the chip needs to place, power, clock, reset and test the
 block. What is seen at the ports and registers is given in *Drawknife-KF
-interface*. The block is not signed off yet, and every figure below names the
-run it comes from. Runs ``route_3`` and ``close_3`` (the first routed layout,
-before and after post-route repair) and ``route_5`` (the layout with the
-budgeted clock tree) are recorded with the project's runs.
+interface*. The frozen design is signed off on run ``close_8`` (SIGNOFF PASS);
+the kit-update ECO is not yet signed off. Every figure below names the run it
+comes from: ``route_3`` and ``close_3`` (the first routed layout, before and
+after post-route repair), ``route_5`` (the budgeted clock tree) and ``close_8``
+(the signed-off layout), all recorded with the project's runs. Timing of both
+modes at three corners and static IR drop at three corners are tabled in
+*Drawknife-KF sign-off timing and IR tables*.
 
 Layers and keep-out
 -------------------
@@ -88,14 +91,17 @@ analysis with feeds at a 200 um pitch.
      - Value
      - Run
    * - Static IR drop, worse rail, typical corner
-     - 0.19% (2.3 mV)
-     - ``close_3``
-   * - Power of the workload run, typical corner
-     - 57.7 mW
-     - ``close_3``
-   * - Standard-cell power, idle against full load
-     - 5.09 against 58.36 mW (8.71%)
-     - ``close_3``
+     - 0.17% (2.08 mV)
+     - ``close_8``
+   * - Static IR drop, worse rail, slow and fast corners
+     - 0.18% (1.89 mV) and 0.17% (2.30 mV)
+     - ``close_8``
+   * - Power of the workload run, typical, slow and fast corners
+     - 53.8, 45.3 and 65.1 mW
+     - ``close_8``
+   * - Standard-cell power, idle against full load, typical
+     - 4.51 mW, 8.27% of full load
+     - ``close_8``
 
 IR budget
 ~~~~~~~~~
@@ -132,40 +138,46 @@ arrival.
      - Latest
    * - ``clk``
      - slow
-     - 3.377
-     - 3.909
-     - 4.343
+     - 3.378
+     - 3.914
+     - 4.623
    * - ``clk``
      - typical
      - 2.092
-     - 2.414
-     - 2.669
+     - 2.418
+     - 2.851
    * - ``clk``
      - fast
-     - 1.345
-     - 1.570
-     - 1.777
+     - 1.349
+     - 1.573
+     - 1.891
    * - ``reg_clk``
      - slow
-     - 0.598
+     - 0.597
      - 0.605
-     - 0.612
+     - 0.613
    * - ``reg_clk``
      - typical
-     - 0.372
+     - 0.371
      - 0.376
      - 0.381
    * - ``reg_clk``
      - fast
      - 0.238
      - 0.241
-     - 0.245
+     - 0.246
 
-The figures are those of run ``route_5`` with sign-off's extraction, from
-``scripts/check_clock_tree.tcl``. The post-route repair leaves the clock nets
-alone, so the closed layout has the same tree. The SRAM clock pins hang on an
-early branch of the ``clk`` tree and are left out of the table. The registers
-on port paths lie within 0.379 ns of the mean at slow and 0.185 ns at fast.
+The figures are those of the signed-off layout, run ``close_8``, with
+sign-off's extraction, from ``scripts/check_clock_tree.tcl``. The post-route
+repair adds buffers only at register clock pins whose slew is over the tree's
+budget and moves those of late port registers up the tree; the tree above them
+is the one built at the tree stage. The SRAM clock pins hang on an early branch
+of the ``clk`` tree and are left out of the table. Sign-off finds the registers
+on port paths within 0.345 ns of the mean at slow, 0.220 ns at typical and
+0.187 ns at fast (``seed_ready`` the latest at each). The project's script
+counts the reset synchronizers' first stages too, whose input is the
+asynchronous reset: ``u_core_reset.first_stage`` is 0.579 ns after the mean
+at slow.
 
 Port budgets
 ------------
