@@ -93,3 +93,36 @@ six jobs, beside the ECO's first round)::
     DRC        main deck, 0 markers; LVS 604,719 instances, 125,741 nets, 267 ports, no fault
     IR         0.173% (2.08 mV) VDD, 0.166% (1.99 mV) VSS at typical; power 53.84 mW on the workload
     function   bench, gatesim, equiv, rtl; coverage 99.58% lines, 98.77% branches; mutants 28 of 30, 20 of 20
+
+Project clock-tree report
+-------------------------
+
+``scripts/check_clock_tree.tcl`` counts 607 registers on port paths at ``clk``,
+100 more than sign-off: it takes in the reset synchronizers, whose first stage
+samples the asynchronous reset. The farthest is ``u_core_reset.first_stage``,
+0.579 ns after the mean at slow (0.360 typical, 0.276 fast), behind a clock-pin
+buffer at the end of a long leaf wire like ``seed_ready``'s on ``close_7``.
+Its input has no timed path from the chip, so sign-off's port window does not
+hold it; the repair's port walk leaves out the reset port and so left it where
+it is. It is listed here as a weakness found by reading the report.
+
+ECO of record on close_8
+------------------------
+
+``make eco`` at ``1c08641`` on ``close_8`` (eight threads, beside the whole
+sign-off, the release run and the IR runs): ``eco/kit_update.py`` writes the
+updated kit under ``build/kit`` and the same repair loop runs with it. The
+frozen layout has no banned cell (``scripts/check_banned_cells.tcl`` before the
+loop)::
+
+    round 0   under the updated rules: setup -0.131 ns on 5 endpoints (seed stage's port_valid into the hit
+              buffer's wait gate), hold met (+0.025 ns), 18 SRAM data pins over their slew limit at slow
+              (0.6455 ns against 0.5952), clocks pass
+    repair 1  1 clock-pin buffer; 30 cells up and 15 pin swaps, setup +0.154 ns on the extraction read again;
+              5 hold buffers; 18 SRAM data-pin drivers up a step; 184 nets touched;
+              detailed route 3,986 / 3,418 / 3,396 / 10 / 1 / 1 / 0 markers
+    round 1   setup +0.179 ns, hold +0.051 ns, clocks pass; 5 other SRAM data pins over their slew limit
+              (0.6252 ns at worst): their drivers were under the limit in round 0 and went over when the
+              neighbouring nets were routed again. The limit repair acts only on pins over the limit, with no
+              margin, so each round can leave new ones; this is a weakness of the repair.
+    repair 2  4 pin swaps, setup +0.252 ns; no hold buffer; 5 SRAM data-pin drivers up a step; 20 nets touched

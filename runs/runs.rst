@@ -202,3 +202,13 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF PASS
      - 2.36 before the tree
      - ``close_8.rst``
+   * - eco_1
+     - ``1c08641`` on ``close_8``
+     - ``make eco``: kit update, repair rounds on the updated rules
+     - +0.179 after round 1
+     - 0
+     - met (+0.051)
+     - 0
+     - not run (ECO not signed off)
+     - 2.36 before the tree
+     - ``close_8.rst``
