@@ -126,3 +126,23 @@ loop)::
               neighbouring nets were routed again. The limit repair acts only on pins over the limit, with no
               margin, so each round can leave new ones; this is a weakness of the repair.
     repair 2  4 pin swaps, setup +0.252 ns; no hold buffer; 5 SRAM data-pin drivers up a step; 20 nets touched
+
+Release run of close_8
+----------------------
+
+``signoff run signoff/drawknife_kf.toml --release`` on ``close_8`` (configuration
+at ``1c08641``, four jobs, beside the ECO and the IR runs)::
+
+    SIGNOFF FAIL: 29 checks pass (record among them: the figures lie within 2% of runs/signoff.csv);
+                  rtl fails, on registers and macros
+    rtl        ports, outputs (84 of 84), clocks and resets pass; 2,457 points unmatched (registers of the hit
+               buffer's counters, the SRAM read-pending flags and clock gates, and 56 SRAM inputs), 151 registers
+               on one side only (u_hit_buffer.read_first[0] to [21] of the netlist against the RTL's
+               u_hit_buffer.read_first, found to differ), 1 undecided
+
+The whole run at ``8db0f56`` on the same layout, RTL and configuration
+matched the same netlist with 9 points left to random cycles and passed rtl
+(14,033 of 14,042 registers, all 1,402 macro inputs). The release run's rtl
+check paired ``u_hit_buffer.read_first`` differently; its cause was not found
+in the time left, and ``close_8`` has no passing release run. Next: the release
+run alone on a quiet machine, and a comparison of the two rtl folders.

@@ -91,8 +91,11 @@ Open:
 - `make signoff` has not run end to end in one go. Its frozen half ran as separate steps from an empty build
   folder (run `close_8`; `make closed`: 2 h 25 min to the routed database and 2 h 45 min for the repair loop and GDS;
   the whole `signoff run`, 52 min; `make check-project`), which gave SIGNOFF PASS; the ECO half follows. The
-  whole target takes about eight hours here, as long as a session, and `signoff run --release` on its result has
-  not run.
+  whole target takes about eight hours here, as long as a session.
+- `signoff run --release` on `close_8` fails on the rtl check alone: it left 2,457 points unmatched and paired
+  the hit buffer's `read_first` register with the netlist's differently, where the whole run on the same layout,
+  RTL and configuration proved it (`runs/close_8.rst`). The cause is not found; the frozen design has SIGNOFF PASS
+  from the whole run but no passing release run.
 - The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`, `scripts/check_eco_share.py`): `make eco`
   ran on `close_8` (`runs/close_8.rst`). Under the updated rules the frozen layout misses setup by 0.131 ns on 5
   endpoints and has 18 SRAM data pins over their slew limit; after the first repair round setup is +0.179 ns and
