@@ -125,7 +125,17 @@ loop)::
               (0.6252 ns at worst): their drivers were under the limit in round 0 and went over when the
               neighbouring nets were routed again. The limit repair acts only on pins over the limit, with no
               margin, so each round can leave new ones; this is a weakness of the repair.
-    repair 2  4 pin swaps, setup +0.252 ns; no hold buffer; 5 SRAM data-pin drivers up a step; 20 nets touched
+    repair 2  4 pin swaps, setup +0.252 ns; no hold buffer; 5 SRAM data-pin drivers up a step; 20 nets touched;
+              detailed route 2,350 / 2,222 / 2,220 / 4 / 0 markers, no antenna violation
+    round 2   slack, electrical and clocks pass under the updated rules: setup +0.124 ns at slow (+2.030 typical,
+              +2.941 fast), hold +0.051 ns at fast (+0.089 typical, +0.125 slow), both modes alike; port
+              registers within 0.311 ns of the mean at slow; clock-pin slew 113.6 ps at typical
+    banned    0 on round 2's database (scripts/check_banned_cells.tcl)
+
+The loop stopped after round 2 and went on to the ECO's final GDS. The ECO's
+whole sign-off (DRC, LVS, IR, power, function and the frozen comparison), the
+project's checks on it and ``signoff run --release`` on it did not run before
+the end of the working time; the ECO is not signed off.
 
 Release run of close_8
 ----------------------
@@ -146,3 +156,14 @@ matched the same netlist with 9 points left to random cycles and passed rtl
 check paired ``u_hit_buffer.read_first`` differently; its cause was not found
 in the time left, and ``close_8`` has no passing release run. Next: the release
 run alone on a quiet machine, and a comparison of the two rtl folders.
+
+Hand-off views of close_8
+-------------------------
+
+``make views VIEWS_THREADS=2`` after the whole run (7 min 48 s): GDS, LEF
+abstract, netlists with and without supply pins, Liberty at slow, typical and
+fast (each corner in a session of its own), SPEF of sign-off's extraction at
+each corner, and the SDC of each mode, under ``build/views/closed``. The three
+Liberty views differ as their corners should: ``roi_valid``'s clock-to-output
+at the smallest load is 5.234 ns at slow, 3.201 ns at typical and 2.072 ns at
+fast.

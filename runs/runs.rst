@@ -204,8 +204,8 @@ made the run.
      - ``close_8.rst``
    * - eco_1
      - ``1c08641`` on ``close_8``
-     - ``make eco``: kit update, repair rounds on the updated rules
-     - +0.179 after round 1
+     - ``make eco``: kit update, two repair rounds on the updated rules, GDS
+     - +0.124
      - 0
      - met (+0.051)
      - 0
