@@ -131,6 +131,10 @@ loop)::
               +2.941 fast), hold +0.051 ns at fast (+0.089 typical, +0.125 slow), both modes alike; port
               registers within 0.311 ns of the mean at slow; clock-pin slew 113.6 ps at typical
     banned    0 on round 2's database (scripts/check_banned_cells.tcl)
+    frozen    sign-off's frozen check alone on round 2's database (--only frozen): ports, logic, pins, pin order
+              and outline unchanged; 6 cells added, 0 removed, 53 resized, 27 moved. scripts/check_eco_share.py
+              on that report fails, as it should, for want of the placement check's cell count: the share
+              has no figure of record yet (about 0.05% of some 125,700 cells)
 
 The loop stopped after round 2 and went on to the ECO's final GDS. The ECO's
 whole sign-off (DRC, LVS, IR, power, function and the frozen comparison), the
