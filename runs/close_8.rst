@@ -133,10 +133,11 @@ loop)::
     banned    0 on round 2's database (scripts/check_banned_cells.tcl)
     frozen    sign-off's frozen check alone on round 2's database (--only frozen): ports, logic, pins, pin order
               and outline unchanged; 6 cells added, 0 removed, 53 resized, 27 moved. scripts/check_eco_share.py
-              on that report fails, as it should, for want of the placement check's cell count: the share
-              has no figure of record yet (about 0.05% of some 125,700 cells)
+              on that report fails, as it should, for want of the placement check's cell count; with
+              --only frozen,placement it gives 6 added, 0 removed, 53 resized of 125,741 frozen cells: 0.047%
+              against 8% (PASS)
 
-The loop stopped after round 2 and went on to the ECO's final GDS. The ECO's
+The loop stopped after round 2 and wrote the ECO's final GDS. The ECO's
 whole sign-off (DRC, LVS, IR, power, function and the frozen comparison), the
 project's checks on it and ``signoff run --release`` on it did not run before
 the end of the working time; the ECO is not signed off.
