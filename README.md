@@ -77,7 +77,8 @@ Closed:
   repaired on the extraction alone, read again after each resizing pass; buffering on the placement estimate runs
   only for misses left on the extraction; register clock pins over the tree's slew budget get a buffer. Setup,
   slew, capacitance, fanout and clock-pin slew close inside it (`close_6`).
-- Hand-off views (`make views`): GDS, LEF abstract, netlists, Liberty at slow, typical and fast, SPEF and SDC.
+- Hand-off views (`make views`): GDS, LEF abstract, netlists, Liberty at slow, typical and fast, SPEF and SDC;
+  built for `close_8` in 7 min 48 s. The ECO's views (`VIEWS_VARIANT=eco`) need the ECO's whole sign-off first.
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 - The frozen design, signed off: SIGNOFF PASS on `close_8`, rebuilt by `make closed` from an empty build folder,
   with the project's checks passing (`runs/close_8.rst`).
@@ -119,6 +120,9 @@ Open:
   occupancy and not the wait for the result.
 - The register core's two idle branches behind its unit gate are excluded from coverage with a written reason
   (`signoff/drawknife_kf.toml`).
+- The project's clock-tree report puts the reset synchronizer `u_core_reset.first_stage` 0.579 ns after the mean
+  clock arrival at slow on `close_8`, behind a clock-pin buffer at the end of a long leaf wire. Its input is the
+  asynchronous reset, so sign-off's port window leaves it out and the repair did not move it.
 - The hit buffer's unit gate (drive 1) drives its subtree's root 791 um away, with 0.69 ns of slew at slow on
   that net; the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse.
 
