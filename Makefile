@@ -44,10 +44,11 @@ early:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb
 
 # FULL SIGN-OFF
-# Rebuilds the frozen layout to GDS, runs the sign-off command and the project's own checks on it, then builds the
+# Builds the frozen layout to GDS, runs the sign-off command and the project's own checks on it, then builds the
 # kit-update ECO from the frozen database and runs its sign-off, the project's checks on it and the ECO's own
-# checks (banned cells, change share). A failing step still lets the later ones run, and the target fails if any
-# failed.
+# checks (banned cells, change share). A layout stage whose inputs are unchanged in content since it last ran in
+# build/ stands (scripts/stage_stamp.py); an empty build folder rebuilds all of it, about ten hours on 8 threads. A
+# failing step still lets the later ones run, and the target fails if any failed.
 layout: closed
 
 ECO_CHECKS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics CHECK_WORK=build/checks_eco
@@ -64,8 +65,17 @@ signoff: layout
 	test $$status -eq 0 -a $$checks -eq 0 -a $$eco -eq 0 -a $$eco_status -eq 0 -a $$eco_checks -eq 0 \
 	  -a $$eco_share -eq 0
 
+# RELEASE
+# Sign-off's release bars on both configurations, on the layouts that 'make signoff' built and judged.
+.PHONY: release
+release:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --release --out build/signoff/release; frozen=$$?; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(ECO_VARS) -D results=$(ECO_RESULTS) --release \
+	  --out build/signoff/release_eco; eco=$$?; \
+	echo "make release: frozen design $$frozen, ECO $$eco (0 passes)"; test $$frozen -eq 0 -a $$eco -eq 0
+
 clean: flow-clean
-	rm -rf build/signoff build/checks build/checks_eco $(ECO_KIT)
+	rm -rf build/signoff build/checks build/checks_eco build/stamps $(ECO_KIT)
 
 # PICTURE
 # The routed layout picture of the README, from the final GDS: Metal2 to Metal5 and the cell outlines.

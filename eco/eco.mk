@@ -19,11 +19,15 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 eco-kit:
 	$(PYTHON) eco/kit_update.py --out $(ECO_KIT)
 
+# The ECO stands by content like the frozen stages (scripts/stage_stamp.py): its stamp holds the frozen design's and
+# the updated kit's. A run with ECO_FROZEN set elsewhere starts from a stage that the stamp does not see.
+ECO_SETTINGS = FLOW_CORES=$(FLOW_CORES) ECO_ROUNDS=$(ECO_ROUNDS)
 eco: eco-kit
-	CHECK_ODB=$(ECO_FROZEN)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_banned_cells.tcl
-	SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_REPAIR="$(ORFS_ECO)" SIGNOFF_VARS="$(ECO_VARS)" \
-	  flow/close_loop.sh $(ECO_CONFIG) $(ECO_FROZEN) $(ECO_RESULTS) $(ECO_WORK) $(ECO_ROUNDS)
-	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	@$(STAMP) check eco $(ECO_SETTINGS) || { rm -f build/stamps/eco.json && \
+	  CHECK_ODB=$(ECO_FROZEN)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_banned_cells.tcl && \
+	  SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_REPAIR="$(ORFS_ECO)" SIGNOFF_VARS="$(ECO_VARS)" \
+	  flow/close_loop.sh $(ECO_CONFIG) $(ECO_FROZEN) $(ECO_RESULTS) $(ECO_WORK) $(ECO_ROUNDS) && \
+	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds && $(STAMP) write eco $(ECO_SETTINGS); }
 
 # SIGN-OFF AND CHECKS OF THE ECO
 eco-signoff:

@@ -23,8 +23,12 @@ floorplan:
 place:
 	$(ORFS) place
 
+# A stage that stands by content (scripts/stage_stamp.py) is not run again: a new checkout dates every file anew.
+STAMP = $(PYTHON) scripts/stage_stamp.py
+ROUTED_SETTINGS = FLOW_CORES=$(FLOW_CORES) MAC_COLUMNS=$(MAC_COLUMNS)
 routed:
-	$(ORFS)
+	@$(STAMP) check routed $(ROUTED_SETTINGS) || { rm -f build/stamps/routed.json && \
+	  $(ORFS) && $(STAMP) write routed $(ROUTED_SETTINGS); }
 
 # POST-ROUTE REPAIR
 # The variant 'closed' starts from the routed database and repairs it in rounds on sign-off's extraction
@@ -32,10 +36,12 @@ routed:
 # to the final report and GDS.
 CLOSE_ROUNDS = 3
 CLOSE_WORK = $(FLOW_WORK)/close
+CLOSED_SETTINGS = FLOW_CORES=$(FLOW_CORES) CLOSE_ROUNDS=$(CLOSE_ROUNDS)
 closed: routed
-	SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_REPAIR="$(ORFS_CLOSED)" \
-	  flow/close_loop.sh $(CONFIG) $(FLOW_RESULTS) $(CLOSED_RESULTS) $(CLOSE_WORK) $(CLOSE_ROUNDS)
-	$(ORFS_CLOSED) do-6_final.sdc do-6_report do-gds
+	@$(STAMP) check closed $(CLOSED_SETTINGS) || { rm -f build/stamps/closed.json && \
+	  SIGNOFF="$(SIGNOFF)" JOBS=$(FLOW_CORES) ORFS_REPAIR="$(ORFS_CLOSED)" \
+	  flow/close_loop.sh $(CONFIG) $(FLOW_RESULTS) $(CLOSED_RESULTS) $(CLOSE_WORK) $(CLOSE_ROUNDS) && \
+	  $(ORFS_CLOSED) do-6_final.sdc do-6_report do-gds && $(STAMP) write closed $(CLOSED_SETTINGS); }
 
 # RESTART FROM A STAGE
 flow-do-%:
