@@ -2,7 +2,9 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/drawknife_kf.toml
-JOBS ?= 8
+# Sign-off's rtl check paired the RTL's registers with the netlist's differently at four and six jobs than at
+# eight on the same inputs, and failed there; every sign-off run of the project therefore runs at eight jobs.
+JOBS = 8
 
 include flow/flow.mk
 include flow/views.mk

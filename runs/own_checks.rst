@@ -60,3 +60,10 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
        12,000 changed of 128,000 frozen cells
      - ``CHECK eco_change_pct 9.375 8.0 FAIL``, exit 1. A missing report also
        fails.
+   * - ``scripts/stage_stamp.py`` (build decision, not a check)
+     - in a scratch checkout with the stamps of ``close_8`` and ``eco_1``: a
+       comment added to ``flow/rows.tcl``, then to ``flow/eco_repair.tcl``,
+       and ``CLOSE_ROUNDS`` 2 for 3
+     - ``routed inputs changed (1: project:flow/rows.tcl); it runs``; the
+       second leaves routed standing and makes closed and eco run; the third
+       makes closed run; each exit 1. With nothing changed all three stand.

@@ -21,3 +21,26 @@ drawknife_kf,setup_slack_ns,0.252686
 drawknife_kf,synth_cells,186256
 drawknife_kf,timed_endpoints,60117
 drawknife_kf,wire_length_um,6.36104e+06
+drawknife_kf_eco,bench_full_bin_interval_cycles,98
+drawknife_kf_eco,bench_idle_end_ns,342621
+drawknife_kf_eco,bench_idle_start_ns,308581
+drawknife_kf_eco,bench_load_end_ns,231783
+drawknife_kf_eco,bench_load_start_ns,97665
+drawknife_kf_eco,bench_mac_columns,4
+drawknife_kf_eco,bench_seed_interval_cycles,82.08
+drawknife_kf_eco,bench_two_seed_interval_cycles,181.67
+drawknife_kf_eco,cell_area_um2,1.90779e+06
+drawknife_kf_eco,core_area_um2,4.37118e+06
+drawknife_kf_eco,die_area_um2,4.46244e+06
+drawknife_kf_eco,eco_change_pct,0.0469218
+drawknife_kf_eco,excepted_endpoints,3072
+drawknife_kf_eco,exceptions,18
+drawknife_kf_eco,hold_slack_ns,0.050865
+drawknife_kf_eco,max_delays_ns,8.51
+drawknife_kf_eco,period_ns,8.51
+drawknife_kf_eco,power_mw,55.0621
+drawknife_kf_eco,seed_interval_column_cycles,328.32
+drawknife_kf_eco,setup_slack_ns,0.123841
+drawknife_kf_eco,synth_cells,186256
+drawknife_kf_eco,timed_endpoints,60117
+drawknife_kf_eco,wire_length_um,6.36146e+06
