@@ -3,7 +3,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/drawknife_kf.toml
 # Sign-off's rtl check paired the RTL's registers with the netlist's differently at four and six jobs than at
-# eight on the same inputs, and failed there; every sign-off run of the project therefore runs at eight jobs.
+# eight on the same inputs, and failed there; whole sign-off runs therefore run at eight jobs (CI's function checks,
+# which have no rtl check, set their own count).
 JOBS = 8
 
 include flow/flow.mk

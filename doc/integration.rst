@@ -10,11 +10,14 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
 
 These notes give what the chip needs to place, power, clock, reset and test the
 block. What is seen at the ports and registers is given in *Drawknife-KF
-interface*. The frozen design is signed off on run ``close_8`` (SIGNOFF PASS);
-the kit-update ECO is not yet signed off. Every figure below names the run it
-comes from: ``route_3`` and ``close_3`` (the first routed layout, before and
-after post-route repair), ``route_5`` (the budgeted clock tree) and ``close_8``
-(the signed-off layout), all recorded with the project's runs. Timing of both
+interface*. The frozen design is signed off on run ``close_8`` and the
+kit-update ECO on run ``eco_1`` (SIGNOFF PASS each; the ECO's in its release
+run). The ECO is the layout to integrate: it is timed with the updated
+kit's wire capacitance. Every figure below names the run it comes from:
+``route_3`` and ``close_3`` (the first routed layout, before and after
+post-route repair), ``route_5`` (the budgeted clock tree), ``close_8`` (the
+signed-off frozen layout) and ``eco_1`` (the ECO on it), all recorded with the
+project's runs. Timing of both
 modes at three corners and static IR drop at three corners are tabled in
 *Drawknife-KF sign-off timing and IR tables*.
 
@@ -91,17 +94,17 @@ analysis with feeds at a 200 um pitch.
      - Value
      - Run
    * - Static IR drop, worse rail, typical corner
-     - 0.17% (2.08 mV)
-     - ``close_8``
+     - 0.17% (2.08 mV); ECO 0.18% (2.12 mV)
+     - ``close_8``, ``eco_1``
    * - Static IR drop, worse rail, slow and fast corners
-     - 0.18% (1.89 mV) and 0.17% (2.30 mV)
-     - ``close_8``
+     - 0.18% (1.89 mV) and 0.17% (2.30 mV); ECO 0.18% (1.93 mV) and 0.18% (2.34 mV)
+     - ``close_8``, ``eco_1``
    * - Power of the workload run, typical, slow and fast corners
-     - 53.8, 45.3 and 65.1 mW
-     - ``close_8``
+     - 53.8, 45.3 and 65.1 mW; ECO 55.1, 46.4 and 66.4 mW
+     - ``close_8``, ``eco_1``
    * - Standard-cell power, idle against full load, typical
-     - 4.51 mW, 8.27% of full load
-     - ``close_8``
+     - 4.51 mW, 8.27% of full load; ECO 4.62 mW, 8.30%
+     - ``close_8``, ``eco_1``
 
 IR budget
 ~~~~~~~~~
@@ -133,51 +136,75 @@ arrival.
 
    * - Pin
      - Corner
-     - Earliest
-     - Mean
-     - Latest
+     - Earliest, ``close_8``
+     - Mean, ``close_8``
+     - Latest, ``close_8``
+     - Earliest, ECO ``eco_1``
+     - Mean, ECO ``eco_1``
+     - Latest, ECO ``eco_1``
    * - ``clk``
      - slow
      - 3.378
      - 3.914
      - 4.623
+     - 3.523
+     - 4.052
+     - 4.739
    * - ``clk``
      - typical
      - 2.092
      - 2.418
      - 2.851
+     - 2.178
+     - 2.498
+     - 2.919
    * - ``clk``
      - fast
      - 1.349
      - 1.573
      - 1.891
+     - 1.399
+     - 1.620
+     - 1.931
    * - ``reg_clk``
      - slow
      - 0.597
      - 0.605
      - 0.613
+     - 0.616
+     - 0.625
+     - 0.632
    * - ``reg_clk``
      - typical
      - 0.371
      - 0.376
      - 0.381
+     - 0.382
+     - 0.387
+     - 0.393
    * - ``reg_clk``
      - fast
      - 0.238
      - 0.241
      - 0.246
+     - 0.244
+     - 0.247
+     - 0.251
 
-The figures are those of the signed-off layout, run ``close_8``, with
-sign-off's extraction, from ``scripts/check_clock_tree.tcl``. The post-route
+The figures are those of the signed-off layouts, runs ``close_8`` and
+``eco_1``, each with sign-off's extraction (the ECO's with the updated kit's
+rules), from ``scripts/check_clock_tree.tcl``. The ECO's wire capacitance
+puts about 0.14 ns on the mean ``clk`` arrival at slow. The post-route
 repair adds buffers only at register clock pins whose slew is over the tree's
 budget and moves those of late port registers up the tree; the tree above them
 is the one built at the tree stage. The SRAM clock pins hang on an early branch
 of the ``clk`` tree and are left out of the table. Sign-off finds the registers
 on port paths within 0.345 ns of the mean at slow, 0.220 ns at typical and
-0.187 ns at fast (``seed_ready`` the latest at each). The project's script
+0.187 ns at fast (``seed_ready`` the latest at each); on the ECO within
+0.311, 0.200 and 0.173 ns. The project's script
 counts the reset synchronizers' first stages too, whose input is the
 asynchronous reset: ``u_core_reset.first_stage`` is 0.579 ns after the mean
-at slow.
+at slow (0.551 ns on the ECO).
 
 Port budgets
 ------------

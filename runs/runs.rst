@@ -204,11 +204,22 @@ made the run.
      - ``close_8.rst``
    * - eco_1
      - ``1c08641`` on ``close_8``
-     - ``make eco``: kit update, two repair rounds on the updated rules, GDS
+     - ``make eco``: kit update, two repair rounds on the updated rules, GDS; whole sign-off (``--record``) at
+       ``b690a39``
      - +0.124
      - 0
      - met (+0.051)
      - 0
-     - not run (ECO not signed off)
+     - 0 (main deck), LVS pass; SIGNOFF FAIL on record alone (no row yet); the ``--record`` run at six jobs failed on rtl alone; ``--release`` at eight jobs SIGNOFF PASS
+     - 2.36 before the tree
+     - ``close_8.rst``
+   * - close_8 release
+     - ``1c08641`` and ``b690a39`` (configuration) on ``close_8``
+     - ``signoff run --release``, twice
+     - +0.253
+     - 0
+     - met (+0.021)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF FAIL on rtl alone, both times
      - 2.36 before the tree
      - ``close_8.rst``
