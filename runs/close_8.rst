@@ -266,3 +266,26 @@ whole run at ``8db0f56`` (its verdict and figures stand in this record and in
 sign-off runs at eight jobs do not fit in this machine's memory side by side;
 ``make signoff`` and ``make release`` run one after the other. In the scratch
 folder, with no lock folder beside it, sign-off's lock check was not applicable.
+
+Release runs at eight jobs
+--------------------------
+
+``make release`` in the clean checkout of ``4d1e695`` (eight jobs) went on to
+the ECO after its frozen run was stopped by the out-of-memory killer::
+
+    ECO, eco_1   SIGNOFF PASS drawknife_kf_eco: 30 checks pass; not applicable: lock (no lock folder beside
+                 the scratch checkout), rebuilt, levels, faults. rtl 7 of 7 items (14,033 of 14,042 registers,
+                 all 1,402 macro inputs, 0 differences in 64 random runs), record 25 of 25, frozen and goals
+                 pass; 88 min, the first half beside the stopped runs
+
+``signoff run signoff/drawknife_kf.toml -j 8 --release`` in the project's
+checkout at ``1c73e2b``, alone but for the last minutes of CI's dry run::
+
+    frozen, close_8   SIGNOFF PASS drawknife_kf: 30 checks pass (lock and record among them); not applicable:
+                      frozen, rebuilt, levels, faults. rtl 7 of 7 items, the same figures as the whole run at
+                      8db0f56; 35 min
+
+Its 29 inputs have the same hashes as those of the two release runs at four
+jobs that failed rtl. With the ECO's record run at six jobs, the count is: four
+whole runs at eight jobs passed rtl, three at four or six jobs failed it the
+same way.

@@ -215,11 +215,31 @@ made the run.
      - ``close_8.rst``
    * - close_8 release
      - ``1c08641`` and ``b690a39`` (configuration) on ``close_8``
-     - ``signoff run --release``, twice
+     - ``signoff run --release`` at four jobs, twice
      - +0.253
      - 0
      - met (+0.021)
      - 0
      - 0 (main deck), LVS pass; SIGNOFF FAIL on rtl alone, both times
+     - 2.36 before the tree
+     - ``close_8.rst``
+   * - close_8 release 3
+     - ``1c73e2b`` (configuration) on ``close_8``
+     - ``signoff run --release`` at eight jobs
+     - +0.253
+     - 0
+     - met (+0.021)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF PASS (30 checks)
+     - 2.36 before the tree
+     - ``close_8.rst``
+   * - eco_1 release
+     - ``4d1e695`` (configuration) on ``eco_1``
+     - ``make release`` in a clean checkout, eight jobs
+     - +0.124
+     - 0
+     - met (+0.051)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF PASS (30 checks, lock not applicable)
      - 2.36 before the tree
      - ``close_8.rst``
