@@ -289,3 +289,18 @@ Its 29 inputs have the same hashes as those of the two release runs at four
 jobs that failed rtl. With the ECO's record run at six jobs, the count is: four
 whole runs at eight jobs passed rtl, three at four or six jobs failed it the
 same way.
+
+One make signoff from a clean checkout, attempt 2
+-------------------------------------------------
+
+``make signoff CHECK_JOBS=6`` alone, in a clean clone of ``1c73e2b`` beside the
+project's checkout (so that sign-off's lock check compares), with ``build``
+linked to this build folder, from 18:27. ``routed`` and ``closed`` stood by
+their stamps. The frozen design's whole run gave SIGNOFF PASS: 30 checks pass
+(lock, rtl, drc, lvs, ir and record among them; rtl 7 of 7 items at 2,010 s),
+and not applicable: frozen, rebuilt, levels, faults; it wrote its report at
+19:05. The project's checks followed (reset X 0 twice, scan through nine chains,
+hold buffers 1.85%, banned 0, the clock tree as before). The rest of the target
+(the ECO standing by its stamp, its sign-off, its project checks and
+``make check-eco``) had not ended at the time of writing and is not recorded
+here.

@@ -114,7 +114,9 @@ Open:
   `4d1e695` started `make signoff` and `make release` side by side: the two whole runs of the frozen design at
   eight jobs ran out of memory (the kernel stopped both), and the attempt gave no verdict (`runs/close_8.rst`).
   The two targets run one after the other. A second attempt, `make signoff` alone on a clean checkout of
-  `1c73e2b`, was still running when this README was written; its outcome is not recorded here.
+  `1c73e2b` (`routed` and `closed` standing by their stamps), gave SIGNOFF PASS for the frozen design in its
+  whole run (30 checks, lock and record among them, 38 min) and went on to the project's checks and the ECO;
+  the rest of it had not ended when this README was written, and is not recorded here.
 - The ECO's sign-off configuration lacks the frozen configuration's two coverage exclusions of the register
   core's idle branches, so its coverage counts them as missed (98.37% of branches against 98.77%); both pass.
 - The limit repair acts only on pins over their limit, with no margin, so a round can leave pins that rerouting
