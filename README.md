@@ -17,8 +17,8 @@ yet run in one go (see Open).
 
 **Release 1.0 is not declared yet.** `signoff run --release` at eight jobs gives SIGNOFF PASS on both layouts
 (the frozen design at `1c73e2b`, the ECO at `4d1e695`; the configurations and every input's hash are the same at
-both commits), but not after one `make signoff` from a clean checkout, which has not run in one go (see Open). The figures in this README come from the runs and commits named in the table and in
-`runs/runs.rst`.
+both commits), but not after one `make signoff` from a clean checkout, which has not run in one go (see Open).
+The figures in this README come from the runs and commits named in the table and in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
