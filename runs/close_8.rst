@@ -304,3 +304,11 @@ hold buffers 1.85%, banned 0, the clock tree as before). The rest of the target
 (the ECO standing by its stamp, its sign-off, its project checks and
 ``make check-eco``) had not ended at the time of writing and is not recorded
 here.
+
+Attempt 2 ended at 20:29 (2 h 2 min in all): ``make signoff: frozen sign-off 0,
+checks 0; ECO build 0, sign-off 0, checks 0, ECO checks 0``, exit 0. ``eco``
+stood by its stamp; the ECO's whole run gave SIGNOFF PASS with 31 checks (lock,
+frozen, goals, rtl and record among them; not applicable: rebuilt, levels,
+faults); the project's checks on the ECO pass (idle power 8.30%) and
+``make check-eco`` passes (change share 0.047%). ``make release`` was not run
+after it in this session.

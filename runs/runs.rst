@@ -243,3 +243,13 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF PASS (30 checks, lock not applicable)
      - 2.36 before the tree
      - ``close_8.rst``
+   * - signoff_1
+     - ``1c73e2b``, clean checkout, build folder of ``close_8`` and ``eco_1``
+     - ``make signoff`` in one go (layout stages standing by their stamps), 2 h 2 min
+     - +0.253 (frozen), +0.124 (ECO)
+     - 0
+     - met (+0.021, +0.051)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF PASS for both, project checks and check-eco pass
+     - 2.36 before the tree
+     - ``close_8.rst``

@@ -13,7 +13,8 @@ along the north and south edges, the geometry RAM on the east edge, and the stan
 **Both layouts are signed off: SIGNOFF PASS for the frozen design (run `close_8`, whole run) and for the
 kit-update ECO on it (run `eco_1`, release run).** `close_8` is `make closed` at commit `e0d916d` from an empty
 build folder; `eco_1` is `make eco` at `1c08641` on it. Each layout's project checks pass. `make signoff` has not
-yet run in one go (see Open).
+run in one go from an empty build folder; from a clean checkout with the built layouts it passes in one go
+(`1c73e2b`, see Open).
 
 **Release 1.0 is not declared yet.** `signoff run --release` at eight jobs gives SIGNOFF PASS on both layouts
 (the frozen design at `1c73e2b`, the ECO at `4d1e695`; the configurations and every input's hash are the same at
@@ -113,10 +114,12 @@ Open:
   `make eco` on it, each run alone. With the layout stages now standing by content, a clean checkout of
   `4d1e695` started `make signoff` and `make release` side by side: the two whole runs of the frozen design at
   eight jobs ran out of memory (the kernel stopped both), and the attempt gave no verdict (`runs/close_8.rst`).
-  The two targets run one after the other. A second attempt, `make signoff` alone on a clean checkout of
-  `1c73e2b` (`routed` and `closed` standing by their stamps), gave SIGNOFF PASS for the frozen design in its
-  whole run (30 checks, lock and record among them, 38 min) and went on to the project's checks and the ECO;
-  the rest of it had not ended when this README was written, and is not recorded here.
+  The two targets run one after the other. A second attempt, `make signoff CHECK_JOBS=6` alone on a clean
+  checkout of `1c73e2b` with the build folder linked, ran in one go in 2 h 2 min and passed: `routed`, `closed` and
+  `eco` stood by their stamps; SIGNOFF PASS for the frozen design (30 checks, lock and record among them) and
+  for the ECO (31 checks, lock, frozen, goals, rtl and record among them), the project's checks on both and `make check-eco` pass (`runs/close_8.rst`). What
+  is still open: `make signoff` from an empty build folder in one go (about ten hours), and `make release` after
+  that run; the release runs above are on the same inputs but ran before it.
 - The ECO's sign-off configuration lacks the frozen configuration's two coverage exclusions of the register
   core's idle branches, so its coverage counts them as missed (98.37% of branches against 98.77%); both pass.
 - The limit repair acts only on pins over their limit, with no margin, so a round can leave pins that rerouting
