@@ -312,3 +312,57 @@ frozen, goals, rtl and record among them; not applicable: rebuilt, levels,
 faults); the project's checks on the ECO pass (idle power 8.30%) and
 ``make check-eco`` passes (change share 0.047%). ``make release`` was not run
 after it in this session.
+
+Release 1.0: make signoff and make release from one clean checkout
+------------------------------------------------------------------
+
+A clean clone of ``e97694d`` beside the project's checkout (so that sign-off's
+lock check compares), with ``build`` linked to this build folder, ran
+``make signoff CHECK_JOBS=6`` and then, alone after it, ``make release``, from
+20:57 on 2026-12-26. ``e97694d`` differs from ``1c73e2b`` (attempt 2) in
+documents and run records only. This is run ``signoff_2`` (the target) and
+``release_1`` (the release runs) in the run table.
+
+``make signoff`` ran in one go in 1 h 59 min 41 s and passed: ``routed``,
+``closed`` and ``eco`` stood by their stamps (their layouts are ``close_8``, built
+by ``make closed`` from an empty build folder, and ``eco_1``, built by
+``make eco`` on it), and the summary line reads ``make signoff: frozen sign-off
+0, checks 0; ECO build 0, sign-off 0, checks 0, ECO checks 0``::
+
+    frozen, close_8   SIGNOFF PASS drawknife_kf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                      (lock 2 of 2, rtl 7 of 7, record 24 of 24); setup +0.253 ns, hold +0.021 ns, 53.84 mW
+    ECO, eco_1        SIGNOFF PASS drawknife_kf_eco: 31 passed; not applicable: rebuilt, levels, faults
+                      (lock, frozen 5 of 5, goals, rtl, record 25 of 25); setup +0.124 ns, hold +0.051 ns,
+                      55.06 mW, eco_change_pct 0.0469
+
+The project's checks gave the same figures as before on both layouts: reset X
+0 of 1,128 samples (RTL and routed netlist), nine chains shifted (7 x 1,722,
+1 x 1,723, 133), hold buffers 1.85% on both, banned cells 0, TopMetal2 0, idle
+power 8.27% (frozen) and 8.30% (ECO), SRAM clock lead 1.313 and 1.330 ns at
+slow, register insertion and skew at slow 4.623 and 1.244 ns (frozen), 4.739
+and 1.216 ns (ECO); ``make check-eco``: 6 added, 0 removed, 53 resized of
+125,741 frozen cells (0.047%).
+
+``make release`` followed in 1 h 19 min 17 s, both runs at eight jobs, and
+passed (``make release: frozen design 0, ECO 0``)::
+
+    frozen, close_8   SIGNOFF PASS drawknife_kf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                      (--release; lock 2 of 2, rtl 7 of 7 at 1,964 s, drc, lvs, goals 4 of 4, record 24 of 24)
+    ECO, eco_1        SIGNOFF PASS drawknife_kf_eco: 31 passed; not applicable: rebuilt, levels, faults
+                      (--release; lock 1 of 1, frozen 5 of 5, rtl 7 of 7 at 2,322 s, goals 5 of 5, record 25 of 25)
+
+The figures of both release reports equal those of the whole runs above to the
+last digit given; ``doc/signoff_tables.rst`` was generated again from them
+(only its source labels changed). With these four, ten whole runs at eight
+jobs on these layouts passed sign-off's rtl check, and three at four or six
+jobs failed it. Release 1.0 is declared at ``e97694d``.
+
+After the release runs, the same checkout built the hand-off views of both
+layouts (``make views-clean views`` and the same with ``VIEWS_VARIANT=eco``)
+from sign-off's parasitics of this ``make signoff``: every file of the list
+in ``flow/views.mk`` was written for each (9 min 28 s for ``close_8``, 9 min
+14 s for ``eco_1``, at four threads). ``roi_valid``'s clock-to-output at the
+smallest load is 5.234, 3.201 and 2.072 ns at slow, typical and fast for
+``close_8`` (as in the first build of its views) and 5.418, 3.307 and 2.132 ns
+for ``eco_1``. ``runs/release_1.txt`` holds the verdict lines of both release
+runs.

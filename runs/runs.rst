@@ -253,3 +253,23 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF PASS for both, project checks and check-eco pass
      - 2.36 before the tree
      - ``close_8.rst``
+   * - signoff_2
+     - ``e97694d``, clean checkout, build folder of ``close_8`` and ``eco_1``
+     - ``make signoff`` in one go (layout stages standing by their stamps), 1 h 59 min
+     - +0.253 (frozen), +0.124 (ECO)
+     - 0
+     - met (+0.021, +0.051)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF PASS for both (30 and 31 checks), project checks and check-eco pass
+     - 2.36 before the tree
+     - ``close_8.rst``
+   * - release_1
+     - ``e97694d``, the checkout of ``signoff_2``
+     - ``make release`` after ``signoff_2``: ``signoff run --release`` on both, eight jobs, 1 h 19 min
+     - +0.253 (frozen), +0.124 (ECO)
+     - 0
+     - met (+0.021, +0.051)
+     - 0
+     - 0 (main deck), LVS pass; SIGNOFF PASS for both (30 and 31 checks, lock among them); release 1.0
+     - 2.36 before the tree
+     - ``close_8.rst``

@@ -10,15 +10,14 @@ IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 25
 Routed layout of run `close_8` (Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow): the hit-buffer strips
 along the north and south edges, the geometry RAM on the east edge, and the standard cells between them.
 
-**Both layouts are signed off: SIGNOFF PASS for the frozen design (run `close_8`, whole run) and for the
-kit-update ECO on it (run `eco_1`, release run).** `close_8` is `make closed` at commit `e0d916d` from an empty
-build folder; `eco_1` is `make eco` at `1c08641` on it. Each layout's project checks pass. `make signoff` has not
-run in one go from an empty build folder; from a clean checkout with the built layouts it passes in one go
-(`1c73e2b`, see Open).
-
-**Release 1.0 is not declared yet.** `signoff run --release` at eight jobs gives SIGNOFF PASS on both layouts
-(the frozen design at `1c73e2b`, the ECO at `4d1e695`; the configurations and every input's hash are the same at
-both commits), but not after one `make signoff` from a clean checkout, which has not run in one go (see Open).
+**Release 1.0 is declared at commit `e97694d`.** On a clean checkout of `e97694d`, `make signoff` ran in one
+go (1 h 59 min; run `signoff_2`) and gave SIGNOFF PASS for the frozen design (run `close_8`, 30 checks) and for
+the kit-update ECO on it (run `eco_1`, 31 checks), with the project's checks on both and `make check-eco`
+passing; `make release` then ran `signoff run --release` on both configurations of that checkout (1 h 19 min;
+run `release_1`): SIGNOFF PASS for both, lock, rtl and record among the checks (`runs/release_1.txt`,
+`runs/close_8.rst`). The layout stages stood by their content stamps in that run: `close_8` is `make closed` at
+commit `e0d916d` from an empty build folder, and `eco_1` is `make eco` at `1c08641` on it. `make signoff` from an
+empty build folder in one go (about ten hours here) has not run; see Open.
 The figures in this README come from the runs and commits named in the table and in `runs/runs.rst`.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
@@ -28,16 +27,17 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-Frozen design: run `close_8` (`make closed` at `e0d916d`), its whole `signoff run` (configuration at `8db0f56`,
-`--record`) and the project's checks on it. ECO: run `eco_1` (`make eco` at `1c08641` on `close_8`), its
-`signoff run --release` at `4d1e695` (eight jobs; the first whole run at `b690a39` gave the same figures), the
-project's checks on it and `make check-eco`. `runs/close_8.rst` records both, and `runs/signoff.csv` is
-sign-off's record of both.
+Frozen design: run `close_8` (`make closed` at `e0d916d`) and its `signoff run --release` in release 1.0
+(`release_1`, at `e97694d`). ECO: run `eco_1` (`make eco` at `1c08641` on `close_8`) and its `signoff run
+--release` in release 1.0. The project's checks and `make check-eco` are those of `make signoff` at `e97694d`
+(`signoff_2`), which gave the same figures as every earlier run on these layouts. `runs/close_8.rst` records
+them, and `runs/signoff.csv` is sign-off's record of both layouts (written by `--record` runs, landed at `1c08641`
+and `4d1e695`).
 
 | Target | Limit | Frozen design, `close_8` | ECO, `eco_1` | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | SIGNOFF PASS with `--release`: 30 checks pass (frozen, goals, record, rtl among them), 4 not applicable (lock: run in a scratch checkout) | sign-off |
-| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS at eight jobs (30 checks, lock and record among them); SIGNOFF FAIL on rtl alone twice at four jobs | SIGNOFF PASS at eight jobs; SIGNOFF FAIL on rtl alone in a whole run at six jobs | sign-off `--release` |
+| Sign-off verdict, `make signoff` | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (lock, rtl, record among them), 4 not applicable | SIGNOFF PASS: 31 checks pass (lock, frozen, goals, rtl, record among them), 3 not applicable | sign-off, `signoff_2` |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS at eight jobs (30 checks); earlier, SIGNOFF FAIL on rtl alone twice at four jobs | SIGNOFF PASS at eight jobs (31 checks); earlier, SIGNOFF FAIL on rtl alone in a whole run at six jobs | sign-off `--release`, `release_1` |
 | Setup, both modes, slow corner | slack >= 0 | +0.253 ns (+2.111 typical, +2.988 fast) | +0.124 ns (+2.030 typical, +2.941 fast); -0.131 ns before the ECO's repair | sign-off |
 | Hold, both modes, every corner | slack >= 0 | +0.021 ns at fast, +0.066 typical, +0.094 slow | +0.051 ns at fast, +0.089 typical, +0.125 slow | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass | all pass; 18 SRAM data pins over slew before the ECO's repair | sign-off |
@@ -83,6 +83,9 @@ Closed:
   port register's clock-pin buffer is fed one level up the tree.
 - The frozen design, signed off: SIGNOFF PASS on `close_8`, rebuilt by `make closed` from an empty build folder,
   with the project's checks passing (`runs/close_8.rst`).
+- Release 1.0 at `e97694d`: `make signoff` in one go on a clean checkout (`signoff_2`, with the built layouts
+  standing by their stamps) and `make release` after it (`release_1`), SIGNOFF PASS on both configurations in
+  each, lock among the checks (`runs/release_1.txt`).
 - The kit update and its ECO (`eco/`, `signoff/drawknife_kf_eco.toml`): `eco/kit_update.py` writes the updated kit
   under `build/kit` (the five cells banned, Metal1 to Metal5 capacitance up 10% in the flow's RC and in sign-off's
   extraction rules), and the same repair loop runs on the frozen database with it. Run `eco_1` on `close_8`:
@@ -92,8 +95,8 @@ Closed:
 - Timing of both modes at three corners and IR at three corners for both layouts: `doc/signoff_tables.rst`,
   generated by `scripts/signoff_tables.py` from sign-off's reports.
 - Hand-off views (`make views`, `make views VIEWS_VARIANT=eco`): GDS, LEF abstract, netlists, Liberty at slow,
-  typical and fast (each corner in a session of its own), SPEF and SDC; built for `close_8` (7 min 48 s) and
-  `eco_1` (9 min 26 s).
+  typical and fast (each corner in a session of its own), SPEF and SDC; built for `close_8` and `eco_1` in release
+  1.0's clean checkout after its `make signoff` (`make views-clean views`: 9 min 28 s and 9 min 14 s).
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 - Layout stages stand by content (`scripts/stage_stamp.py`): `make routed`, `make closed` and `make eco` run
   again only when a file they read, a tool or kit file or a pinned setting has changed, so that a new checkout
@@ -102,24 +105,20 @@ Closed:
 Open:
 
 - Sign-off's rtl check does not give the same verdict at every job count. Of the whole runs on these layouts,
-  the four at eight jobs passed it and the three at four or six jobs failed it, each the same way: 2,402 of
+  the ten at eight jobs passed it and the three at four or six jobs failed it, each the same way: 2,402 of
   14,183 registers "differ" (the hit buffer's `read_first`, taken as one register on the RTL's side while the
   netlist's eight bits have no partner, and what it feeds), 56 SRAM data inputs differ, and 129 registers of the
   RTL that synthesis removed or merged have no partner; the runs at eight jobs prove 14,033 of 14,042 registers
-  and all 1,402 macro inputs on the same inputs. It is not `--release`: both release runs at eight jobs pass.
+  and all 1,402 macro inputs on the same inputs. It is not `--release`: every release run at eight jobs passed.
   Sign-off is pinned at eight jobs in the Makefile. The cause inside the check is not known, and the count of
   runs is small.
-- `make signoff` has not run in one go. From an empty build folder it takes about ten hours here, longer than a
-  session: the frozen layout was rebuilt from an empty folder by `make closed` (`close_8`) and the ECO by
-  `make eco` on it, each run alone. With the layout stages now standing by content, a clean checkout of
-  `4d1e695` started `make signoff` and `make release` side by side: the two whole runs of the frozen design at
-  eight jobs ran out of memory (the kernel stopped both), and the attempt gave no verdict (`runs/close_8.rst`).
-  The two targets run one after the other. A second attempt, `make signoff CHECK_JOBS=6` alone on a clean
-  checkout of `1c73e2b` with the build folder linked, ran in one go in 2 h 2 min and passed: `routed`, `closed` and
-  `eco` stood by their stamps; SIGNOFF PASS for the frozen design (30 checks, lock and record among them) and
-  for the ECO (31 checks, lock, frozen, goals, rtl and record among them), the project's checks on both and `make check-eco` pass (`runs/close_8.rst`). What
-  is still open: `make signoff` from an empty build folder in one go (about ten hours), and `make release` after
-  that run; the release runs above are on the same inputs but ran before it.
+- `make signoff` has not run in one go from an empty build folder: that takes about ten hours here, longer than a
+  session. Release 1.0's `make signoff` (`signoff_2`) ran on a clean checkout with the build folder linked, so
+  `routed`, `closed` and `eco` stood by their content stamps; those layouts were built from an empty folder by
+  `make closed` (`close_8`) and then `make eco` on it (`eco_1`), each run alone. The stamps of those two runs
+  were written by hand after `git diff` showed no input change (`runs/close_8.rst`). Two whole sign-off runs at
+  eight jobs do not fit in this machine's memory side by side (a first attempt beside `make release` was stopped
+  by the out-of-memory killer), so `make signoff` and `make release` run one after the other.
 - The ECO's sign-off configuration lacks the frozen configuration's two coverage exclusions of the register
   core's idle branches, so its coverage counts them as missed (98.37% of branches against 98.77%); both pass.
 - The limit repair acts only on pins over their limit, with no margin, so a round can leave pins that rerouting
@@ -138,7 +137,9 @@ Open:
   wire. Its input is the asynchronous reset, so sign-off's port window leaves it out and the repair did not move
   it.
 - The hit buffer's unit gate (drive 1) drives its subtree's root 791 um away, with 0.69 ns of slew at slow on
-  that net; the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse.
+  that net on `close_8` (0.75 ns on `eco_1`, under the raised capacitance), at the input of
+  `clkbuf_0_u_hit_buffer.g_occupancy[0].u_counter_gate.clk` (`scripts/check_clock_tree.tcl` in `signoff_2`);
+  the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse.
 
 ## Layout of the repository
 
