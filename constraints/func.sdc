@@ -27,6 +27,10 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports seed_ready]
 set_max_fanout 8 [current_design]
+# Slews are held far under the kit's 2.5 ns, since one slow net can cost more delay than the setup margin.
+set_max_transition 0.5 [current_design]
+# The timer does not apply this limit to a propagated tree, so the clock-tree check measures it.
+set_max_transition -clock_path 0.30 [all_clocks]
 
 # HIT INPUT
 set core_outside [at_mean_arrival clk]

@@ -105,8 +105,20 @@ export SRAM_CLOCK_REPEAT_DISTANCE = 600
 export SRAM_CLOCK_COLUMN_WIDTH = 100
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
+# CTS_ARGS replaces the flow's own flags, so they are repeated. The builder's dummy loads (622 inverters on release
+# 1.0's tree) only add capacitance to the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -dont_use_dummy_load
 export CLOCK_SLEW_TARGET = 0.19
 export CLOCK_BALANCE_TOLERANCE = 0.1
+# Tree nets at the slow corner on the placement estimate: the limit for every net, and the sizing targets for the
+# leaves' register clock pins and for nets that feed more of the tree.
+export CLOCK_NET_SLEW = 0.25
+export CLOCK_LEAF_SLEW = 0.15
+export CLOCK_INNER_SLEW = 0.20
+# Early registers are delayed to within this window below the latest, in steps of one small buffer (ns, slow).
+export CLOCK_SKEW_WINDOW = 0.40
+export CLOCK_SKEW_STEP = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
@@ -118,6 +130,8 @@ export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 40
+# Percent of a pin's slew or capacitance limit kept free by the post-route limit repair.
+export ECO_LIMIT_MARGIN = 10
 # Register clock pins over CLOCK_SLEW_TARGET on the extraction share a new buffer within this many um.
 export CLOCK_PIN_CLUSTER = 40
 # A port register later than the mean clock arrival by more than this (ns, slow, extracted) has its clock-pin buffer

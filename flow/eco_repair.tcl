@@ -312,18 +312,32 @@ report_worst_slack -min -digits 3
 # SLEW AND CAPACITANCE ON EXTRACTED WIRES
 # A pin over its slew or capacitance limit on the extracted wires gets a stronger driver, one drive step at a time.
 # On run close_3 an SRAM data pin passed the placement estimate with the repair's margin and missed on extraction.
-proc limit_violators {} {
+# Pins within ECO_LIMIT_MARGIN percent of their limit are mended too, because rerouting the touched nets moves
+# their neighbours' wires: after the ECO's first round on eco_1, five SRAM data pins that had passed were over.
+proc limit_pins {margin} {
   set report $::env(OBJECTS_DIR)/eco_limits.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
+  set_cmd_units -time ns -capacitance pF -digits 4
+  report_check_types -max_slew -max_capacitance -max_count 2000 > $report
   set pins {}
+  set rows 0
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} {
+      incr rows
+      if {$slack < $limit * $margin / 100.0} {
+        lappend pins $name
+      }
     }
   }
   close $stream
+  if {$rows == 0} {
+    error "limit repair: no rows read from $report"
+  }
   return [lsort -unique $pins]
+}
+
+proc limit_violators {} {
+  return [limit_pins 0]
 }
 
 proc stronger_master {name} {
@@ -347,7 +361,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$round > 0} {
     read_extracted
   }
-  foreach name [limit_violators] {
+  foreach name [limit_pins $::env(ECO_LIMIT_MARGIN)] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue

@@ -51,7 +51,18 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
-# Each scan port keeps a buffer next to it. buffer_ports has already placed one on every port that had a load.
+# Each scan port keeps a buffer next to it, so that the long wire between the port and its chain lies inside the
+# block, where the resizer repeats it. buffer_ports has already put one on every port that had a load, wherever
+# the placer took it: on release 1.0 three scan outputs saw over 2 ns of slew at their pins.
+proc port_point {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
 proc buffer_near {block name net location} {
   set inst [odb::dbInst_create $block $::buffer_master [regsub -all {[][]} $name _]]
   [$inst findITerm A] connect $net
@@ -64,10 +75,12 @@ proc is_buffer {inst} {
   return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
 }
 
-proc input_net {block name location} {
+proc input_net {block name} {
   set net [[$block findBTerm $name] getNet]
   set loads [$net getITerms]
+  set location [port_point $block $name]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    [[lindex $loads 0] getInst] setLocation {*}$location
     return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   set inner [odb::dbNet_create $block [regsub -all {[][]} "${name}_buffered" _]]
@@ -79,7 +92,7 @@ proc input_net {block name location} {
   return $inner
 }
 
-proc drive_output {block name source location} {
+proc drive_output {block name source} {
   set net [[$block findBTerm $name] getNet]
   set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
   if {[llength $drivers] != 1} {
@@ -87,7 +100,9 @@ proc drive_output {block name source location} {
   }
   set driver [lindex $drivers 0]
   set inst [$driver getInst]
+  set location [port_point $block $name]
   if {[is_buffer $inst]} {
+    $inst setLocation {*}$location
     set input [$inst findITerm A]
     set tie [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
     $input disconnect
@@ -132,7 +147,7 @@ proc only_load {inst} {
   return ""
 }
 
-set scan_enable [input_net $block scan_en [[lindex [dict get $domains clk] 0] getLocation]]
+set scan_enable [input_net $block scan_en]
 set chain_plan [list clk $::env(SCAN_CHAINS_CLK) reg_clk $::env(SCAN_CHAINS_REG_CLK)]
 set chain 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -190,7 +205,7 @@ foreach {clock count} $chain_plan {
     }
 
     # STITCHING
-    set source [input_net $block "scan_in\[$chain\]" [[lindex $members 0] getLocation]]
+    set source [input_net $block "scan_in\[$chain\]"]
     foreach inst $members {
       foreach pin {SCE SCD} {
         if {[[$inst findITerm $pin] getNet] ne "NULL"} {
@@ -206,7 +221,7 @@ foreach {clock count} $chain_plan {
       set source [$output getNet]
       puts $report "$chain $clock [$inst getName]"
     }
-    drive_output $block "scan_out\[$chain\]" $source [[lindex $members end] getLocation]
+    drive_output $block "scan_out\[$chain\]" $source
     puts "Scan chain $chain on $clock: [llength $members] flops"
     incr chain
   }

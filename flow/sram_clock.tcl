@@ -135,20 +135,29 @@ for {set i 1} {$i <= $repeaters} {incr i} {
 set trunk_net [sram_clock_buffer $block $strong sram_clock_trunk $trunk_x $trunk_y $net]
 
 # COLUMN BUFFERS AND GATES
+# Every column gets its buffer, a lone gate too, and a column farther from the trunk than the repeat distance gets
+# drive-8 repeaters on the way. On release 1.0 the geometry RAM's gate hung straight on the trunk net, 1.2 mm away,
+# and its clock pin saw 0.77 ns at slow.
 set index 0
+set column_repeaters 0
 foreach column $columns point $points {
-  if {[llength $column] == 1} {
-    set column_net $trunk_net
-  } else {
-    lassign $point x y
-    set column_net [sram_clock_buffer $block $column_master sram_clock_column_$index $x $y $trunk_net]
-    incr index
+  lassign $point x y
+  set net $trunk_net
+  set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+  set steps [expr {int($distance / $repeat_distance)}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    set fraction [expr {$i / double($steps + 1)}]
+    set net [sram_clock_buffer $block $strong sram_clock_column_${index}_repeater_$i \
+      [expr {$trunk_x + $fraction * ($x - $trunk_x)}] [expr {$trunk_y + $fraction * ($y - $trunk_y)}] $net]
+    incr column_repeaters
   }
+  set column_net [sram_clock_buffer $block $column_master sram_clock_column_$index $x $y $net]
+  incr index
   foreach gate $column {
     [[lindex $gate 0] findITerm CLK] connect $column_net
   }
 }
 global_connect
-puts [format "SRAM clock branch: root at (%.1f, %.1f) um, %d repeaters, trunk at (%.1f, %.1f) um, %d column buffers, %d gates" \
+puts [format "SRAM clock branch: root at (%.1f, %.1f) um, %d repeaters, trunk at (%.1f, %.1f) um, %d column buffers with %d repeaters, %d gates" \
   [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] $repeaters [expr {$trunk_x / $dbu}] [expr {$trunk_y / $dbu}] \
-  $index [llength $gates]]
+  $index $column_repeaters [llength $gates]]

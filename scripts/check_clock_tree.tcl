@@ -3,8 +3,21 @@ set corner_libs [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-# The SRAM early skew is the specification's only limit here, at the slow corner.
+# Limits of the specification's Clock tree section: register skew on clk and tree net slew at the slow corner, the
+# port registers and reset synchronizers against the mean arrival at every corner, and the SRAM lead at slow.
+set skew_limit [dict create slow 0.6 typ - fast -]
+set tree_slew_limit [dict create slow 0.30 typ - fast -]
+set port_limit 0.5
 set sram_limit [dict create slow 1.0 typ - fast -]
+set failed 0
+
+proc judge {name value limit direction} {
+  set pass [expr {$limit eq "-" || ($direction eq "max" ? $value <= $limit : $value >= $limit)}]
+  if {!$pass} {
+    set ::failed 1
+  }
+  puts [format "CHECK %s %.3f %s %s" $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]]
+}
 
 proc fail {name reason} {
   puts "CHECK $name - - FAIL ($reason)"
@@ -86,14 +99,15 @@ foreach clock {clk reg_clk} {
   lassign [summary $register_pins] low mean high
   puts [format "  %s %s registers: %d clock pins, latency min %.3f mean %.3f max %.3f ns" \
     $corner $clock [llength $register_pins] $low $mean $high]
-  puts [format "CHECK clock_insertion_%s_%s_ns %.3f - PASS" $clock $corner $high]
-  puts [format "CHECK clock_skew_%s_%s_ns %.3f - PASS" $clock $corner [expr {$high - $low}]]
+  judge clock_insertion_${clock}_${corner}_ns $high - max
+  judge clock_skew_${clock}_${corner}_ns [expr {$high - $low}] [expr {$clock eq "clk" ? [dict get $skew_limit $corner] : "-"}] max
 }
 lassign [summary $sram_pins] low mean high
 puts [format "  %s SRAM clock pins: latency min %.3f mean %.3f max %.3f ns" $corner $low $mean $high]
 
 # PORT REGISTERS
-# Registers that take an input port or drive an output port, against the mean arrival of all registers of the clock.
+# Registers that take an input port or drive an output port, and the first stages of the reset synchronizers, against
+# the mean arrival of all registers of their clock.
 set port_pins {}
 foreach start [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
   set cell [get_cells -of_objects $start]
@@ -104,24 +118,36 @@ foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
     lappend port_pins $start
   }
 }
-set port_pins [lsort -unique $port_pins]
-set clk_pins [get_pins [all_registers -clock clk -edge_triggered -clock_pins]]
-set clk_pins [lmap pin $clk_pins { expr {[lsearch -exact $sram_pins $pin] >= 0 ? [continue] : $pin} }]
-lassign [summary $clk_pins] - clk_mean -
+set reset_pins [get_pins -of_objects [get_cells -hierarchical *_reset.first_stage*] -filter "is_register_clock"]
+if {[llength $reset_pins] != 2} {
+  fail $check "found [llength $reset_pins] reset synchronizer first stages, where the design has two"
+}
+set port_pins [lsort -unique [concat $port_pins $reset_pins]]
 set spread 0.0
 set spread_pin ""
-foreach pin $port_pins {
-  if {[lsearch -exact $clk_pins $pin] < 0} {
-    continue
-  }
-  set offset [expr {abs([arrival $pin max] - $clk_mean)}]
-  if {$offset > $spread} {
-    set spread $offset
-    set spread_pin [get_full_name $pin]
+set counted 0
+foreach clock {clk reg_clk} {
+  set clock_pins [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]]
+  set clock_pins [lmap pin $clock_pins { expr {[lsearch -exact $sram_pins $pin] >= 0 ? [continue] : $pin} }]
+  lassign [summary $clock_pins] - mean -
+  foreach pin $port_pins {
+    if {[lsearch -exact $clock_pins $pin] < 0} {
+      continue
+    }
+    incr counted
+    set offset [expr {abs([arrival $pin max] - $mean)}]
+    if {$offset > $spread} {
+      set spread $offset
+      set spread_pin [get_full_name $pin]
+    }
   }
 }
-puts [format "  %s clk port registers: %d, farthest %.3f ns from the mean arrival %.3f ns (%s)" \
-  $corner [llength $port_pins] $spread $clk_mean $spread_pin]
+if {$counted != [llength $port_pins]} {
+  fail $check "[expr {[llength $port_pins] - $counted}] port registers are on neither clock"
+}
+puts [format "  %s port registers and reset synchronizers: %d, farthest %.3f ns from their clock's mean (%s)" \
+  $corner $counted $spread $spread_pin]
+judge clock_port_offset_${corner}_ns $spread $port_limit max
 
 # TREE FANOUT AND SLEW
 # The tree is traced from each clock port through buffers, inverters and clock gates. Fanout counts the input pins
@@ -170,6 +196,8 @@ foreach name $tree_pins {
 }
 puts [format "  %s tree: %d pins, worst fanout %d (%s), worst slew %.3f ns (%s)" $corner [llength $tree_pins] \
   $worst_fanout $worst_fanout_net $worst_slew $worst_slew_pin]
+judge clock_tree_fanout_${corner} $worst_fanout 8 max
+judge clock_tree_slew_${corner}_ns $worst_slew [dict get $tree_slew_limit $corner] max
 
 # SRAM EARLY SKEW
 # For each SRAM, the earliest clock arrival among the registers that drive its inputs, less the SRAM's latest clock
@@ -195,7 +223,6 @@ foreach pin $sram_pins {
   }
 }
 
-set limit [dict get $sram_limit $corner]
-set pass [expr {$limit eq "-" || $worst >= $limit}]
-puts [format "CHECK %s %.3f %s %s (parasitics %s)" $check $worst $limit [expr {$pass ? "PASS" : "FAIL"}] $parasitics]
-exit [expr {$pass ? 0 : 1}]
+judge $check $worst [dict get $sram_limit $corner] min
+puts "  parasitics $parasitics"
+exit $failed

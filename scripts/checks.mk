@@ -53,3 +53,49 @@ check-tm2-spacing:
 check-idle-power:
 	$(CHECK_PYTHON) scripts/check_idle_power.py --odb $(CHECK_ODB) --spef $(CHECK_PARASITICS)/typ_1p20V_25C.spef \
 	  --work $(CHECK_WORK)/idle_power --jobs $(CHECK_JOBS)
+
+# CLOCK TREE REPORT
+# A report for run records, not a check: the tree's cells, wire, net slew and insertion by unit at each corner. With
+# TREE_PARASITICS=estimated a placed or tree-stage database is read on the placement estimate.
+TREE_PARASITICS ?= extracted
+
+.PHONY: report-clock-tree
+report-clock-tree:
+	@mkdir -p $(CHECK_WORK)
+	@rm -f $(CHECK_WORK)/clock_tree.txt
+	@for corner in slow typ fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; typ) spef=typ_1p20V_25C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  test "$(TREE_PARASITICS)" = estimated && spef= || spef=$(CHECK_PARASITICS)/$$spef.spef; \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef $(CHECK_OPENROAD) scripts/report_clock_tree.tcl \
+	    > $(CHECK_WORK)/clock_tree_$$corner.log 2>&1 || { tail -n 3 $(CHECK_WORK)/clock_tree_$$corner.log; exit 1; }; \
+	  grep -E '^(TREE|SLEW|INSERTION) ' $(CHECK_WORK)/clock_tree_$$corner.log >> $(CHECK_WORK)/clock_tree.txt; \
+	done
+	@cat $(CHECK_WORK)/clock_tree.txt
+
+# WORST PATHS
+# A report for run records rather than a check. It gives the worst setup paths at slow and the worst hold paths at
+# fast, each corner in its own openroad session. A placed or tree-stage database is timed with
+# PATHS_PARASITICS=estimated, and one without a tree also needs PATHS_CLOCKS=ideal. PATHS_MODES="func shift" adds
+# the shift mode.
+PATHS_MODES ?= func
+PATHS_PARASITICS ?= extracted
+PATHS_CLOCKS ?= propagated
+PATHS_WORK = $(CHECK_WORK)/worst_paths
+
+.PHONY: report-paths
+report-paths:
+	@mkdir -p $(PATHS_WORK)
+	@rm -f $(CHECK_WORK)/worst_paths.txt $(PATHS_WORK)/*.txt
+	@for mode in $(PATHS_MODES); do \
+	  for corner in slow fast; do \
+	    spef=$(CHECK_PARASITICS)/slow_1p08V_125C.spef; \
+	    test $$corner = fast && spef=$(CHECK_PARASITICS)/fast_1p32V_m40C.spef; \
+	    echo "worst paths: mode $$mode, corner $$corner, log $(PATHS_WORK)/$${mode}_$$corner.log"; \
+	    CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SPEF=$$spef \
+	      PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_CLOCKS=$(PATHS_CLOCKS) PATHS_TABLE=$(PATHS_WORK)/$${mode}_$$corner.txt \
+	      $(CHECK_OPENROAD) scripts/report_worst_paths.tcl > $(PATHS_WORK)/$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 3 $(PATHS_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(foreach mode,$(PATHS_MODES),$(PATHS_WORK)/$(mode)_slow.txt $(PATHS_WORK)/$(mode)_fast.txt) > $(CHECK_WORK)/worst_paths.txt
+	@cat $(CHECK_WORK)/worst_paths.txt

@@ -106,3 +106,17 @@ reason = "register addresses are byte addresses of 32-bit words, and the interfa
 # leaves them out. Sign-off prints that on every run.
 [decks]
 extra_rules = false
+
+# COVERAGE
+# Both arms below need an edge of a gated clock that the gate's own enable rules out. The latch of
+# sg13g2_slgcp_1 holds the enable through the high phase, so a core reset that ends then brings no
+# further edge, and scan_en, which would open every gate, is 0 in functional mode.
+[[coverage.exclude]]
+module = "kf_reg_core"
+text = ["if (request_synced) begin"]
+reason = "the idle state's else arm needs an edge of the unit clock with no request, no access and the core out of reset, and the unit gate is enabled only by the synchronized request, an access in progress or the reset"
+
+[[coverage.exclude]]
+module = "kf_reg_core"
+text = ["end else if (register_write) begin"]
+reason = "the constants' else arm needs an edge of their gated clock with no register write and the core out of reset, and that gate is enabled only by a register write or the reset"
