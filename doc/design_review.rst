@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, in three passes: ordinary operation, limits and
 errors, and budgets. A second reading of the plan against the requirements
-added the R2 cases. Each row gives the failing case, its severity, the fix now
+added the R2 cases, and a reading of the plan for the clock tree of release 1.1 added the R3 cases. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. A row marked *open*
 names a test or run that does not exist yet.
 
@@ -166,3 +166,62 @@ names a test or run that does not exist yet.
        (seeds - 7) seed intervals. The workload uses 48 seeds and up to 128
        hits a layer.
      - Bench run ``workload`` and its ``seed_interval_cycles`` figure.
+   * - R3-1
+     - Lower register insertion shrinks the SRAM lead, and under 1.0 ns at
+       slow the SRAM address and data hold fails, unless the SRAM branch
+       gets faster with it.
+     - serious
+     - The Clock tree section derives the lead's window from the SRAM hold
+       and the SRAM input setup. The skew balance delays early branches and
+       never speeds the latest ones, so insertion does not drop below the
+       SRAM branch's reach.
+     - ``scripts/check_clock_tree.tcl`` (lead at least 1.0 ns at slow) on the
+       final layout, and the trials of run ``tree_1`` (2.199 ns at the
+       tree stage on tU).
+   * - R3-2
+     - The tree's figures move between the tree stage and the final layout
+       (release 1.0: skew 0.88, 0.97 and 1.24 ns at slow at the tree stage,
+       after routing and after repair), mostly through clock-pin buffers that
+       the repair loop adds to register pins over 0.19 ns.
+     - serious
+     - Leaves are sized to 0.15 ns and every tree net repaired to 0.25 ns on
+       the placement estimate, so that the repair loop finds no clock pin to
+       buffer. The targets are judged on the final layout with sign-off's
+       extraction.
+     - Release 1.0's three stages in run ``baseline_1``. *Open*: the
+       same three stages of release 1.1.
+   * - R3-3
+     - A one-go ``make signoff`` from an empty build folder has to fit a
+       session, with the thread count pinned and two repair loops in it.
+     - moderate
+     - The flow runs at its pinned eight threads. The one-go time is given by
+       stage in the README and the run record.
+     - *Open*: release 1.1's one-go run. Release 1.0's layout stages, rebuilt
+       from an empty build folder beside other runs, are timed in
+       run ``baseline_1``.
+   * - R3-4
+     - The rtl check read 14,042 registers of the RTL at eight jobs and
+       14,183 at four or six on the same inputs, so its difference lies on
+       the RTL's side and not in the netlist's names.
+     - moderate
+     - Whole sign-off runs stay at eight jobs.
+     - Run ``rtl_jobs`` (the check alone at four, six and eight jobs
+       reads 14,042 registers every time and passes). *Open*: whole runs at
+       four and eight jobs on the same inputs.
+   * - R3-5
+     - Tree targets met exactly on the frozen design fail on the ECO, where
+       the kit update raises wire capacitance (on release 1.0 the latest
+       arrival rose 0.12 ns and the unit-gate net's slew 0.06 ns).
+     - moderate
+     - The tree is built to 0.25 ns on every net and 0.15 ns at the leaves
+       against limits of 0.30 and 0.19 ns, and the ECO's tree figures are
+       reported beside the frozen design's.
+     - *Open*: the ECO of release 1.1.
+   * - R3-6
+     - A new tree moves the port registers' clock arrival, so the hand-off
+       views and the integration notes' latency, port timing and power go
+       stale.
+     - moderate
+     - The views and the integration notes are rebuilt for both layouts of
+       release 1.1, and the notes say what changed for the chip.
+     - *Open*: release 1.1's views.

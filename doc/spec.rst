@@ -741,8 +741,17 @@ one seed every ``4 T(C) + 2`` cycles. The target is
 From six columns up the step's dependency chain (15 turns) sets the interval,
 so only four to six columns meet the target. Waits for the search add to these
 figures, and the bench measures the real interval. A lane reads at most 16 candidates a search and serves two layers,
-so at full bins it needs at most 2 x (16 + 2) lane cycles a seed, within the
-interval at every allowed column count up to six.
+so at full bins a lane is busy at most 2 x (16 + 2) cycles a seed, within the
+interval at every allowed column count up to six. Occupancy is not the whole
+cost, though. The context that issued a search stops at its ``wait_result``
+row until the result is back, and a waiting row is tried again only at the
+context's next turn, eight cycles later. With full bins the result comes back
+after the ROI generator, up to 16 reads and the chi-square stages, which can be
+later than the rows between ``search`` and ``wait_result`` allow, and then the
+context loses whole turns. The full-bin run measures 98 cycles a seed (392
+column-cycles at four columns) against 82 without waits, that is two lost
+turns a seed. It reports this figure as information, and the rate target is
+held by the workload run.
 
 The rate holds while a bunch's hits arrive faster than its seeds are processed.
 Hits arrive one per cycle, and a bank is released only when the first seed of a
@@ -996,9 +1005,85 @@ Clock tree
 The ``clk`` tree reaches 13,777 register clock pins and 405 clock gates from
 the clock pin on the east edge, and the nine SRAM gates hang on a branch of
 their own. The kit allows eight sinks on every net of the tree, so the
-registers need five levels of fanout (8^5 = 32,768) below the two gate levels,
-and the engine's unit gate, whose subtree is the deepest, lies about 1.0 mm
-from the pin.
+registers need five levels of fanout (8^5 = 32,768) below the two gate levels.
+The engine's unit gate, whose subtree is the deepest, lies about 1.0 mm from the
+pin.
+
+Most of the tree's power is in its buffers and wires, and most of that in the
+leaves, since every leaf buffer toggles with its registers. The tree is built in
+the tree stage (``flow/post_cts.tcl``) in this order:
+
+1. The tree builder builds the whole tree, gated branches balanced against
+   each other by its delay chains, with no dummy loads. Trunks and long
+   branches are buffered with ``sg13g2_buf_8`` every 400 um (see below).
+2. The SRAM branch is built (see below), and every net over eight sinks gets a
+   copy of its driver beside the farther half of its sinks.
+3. Branches that hang from a delay chain and arrive more than 0.1 ns after the
+   mean are connected higher up their chain (``flow/clock_balance.tcl``), and
+   leaf buffers over 0.19 ns at their sinks are made stronger.
+4. Each clock port gets a drive-8 buffer at the pin. The SDC drives the ports
+   from a drive-2 cell, and the builder's first buffer was 650 um away.
+5. Every net of the tree is brought to 0.25 ns at slow on the placement
+   estimate (``flow/clock_slew.tcl``). A clock gate (drive 1) whose net misses
+   it gets a drive-8 buffer beside it, so that no gate drives a long wire. A
+   buffer is copied beside the farther half of its sinks, or repeated halfway
+   to a lone far sink.
+6. Each leaf buffer is set to the smallest drive whose registers see at most
+   0.15 ns at slow, and each buffer inside a delay chain to drive 2
+   (``flow/clock_sizing.tcl``). Buffers that drive wires into the tree keep
+   drive 8, because a weaker one slows the edge at every buffer below it.
+7. Registers that arrive more than 0.40 ns before the latest register are
+   delayed at the highest net whose whole subtree can take the delay, by one
+   ``sg13g2_buf_2`` beside the net's driver for each 0.12 ns
+   (``flow/clock_skew.tcl``). Registers that hang straight on a net beside
+   subtrees that cannot take it get a delayed buffer of their own.
+8. New buffers are legalized and step 5 runs again.
+
+The limits on the final layout, with sign-off's extraction, are:
+
+* Register skew on ``clk`` at most 0.6 ns at slow.
+* Every net of the tree at most 0.30 ns of transition at slow, the gates' input
+  and output nets included, and every register clock pin at most 150 ps at
+  typical.
+* The registers on port paths and the reset synchronizers' first stages within
+  0.5 ns of their clock's mean arrival at every corner.
+* The SRAM lead, below, at least 1.0 ns at slow.
+
+The tree-stage targets of steps 5 to 7 leave room for what routing and
+extraction add. On release 1.0 skew went from 0.88 ns at the tree stage to
+0.97 ns after routing and 1.24 ns on the final layout, mostly through
+clock-pin buffers that the post-route repair put on register pins over
+0.19 ns. Leaves at 0.15 ns leave that repair nothing to buffer. The ECO's
+extra wire capacitance moved release 1.0's latest arrival by 0.12 ns and the
+worst net's transition by 0.06 ns, and the 0.05 ns of margin on every net
+covers the latter.
+
+.. list-table:: The tree at each stage, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage, estimated wires
+     - Routed, extracted
+     - Final, extracted
+   * - Register insertion, release 1.0
+     - 3.669 to 4.551 ns
+     - 3.377 to 4.343 ns
+     - see the README
+   * - Register skew, release 1.0
+     - 0.882 ns
+     - 0.966 ns
+     - 1.244 ns
+   * - Register insertion, this tree
+     - 4.572 to 5.085 ns
+     - see the run record
+     - see the run record
+   * - Register skew, this tree
+     - 0.513 ns
+     - see the run record
+     - see the run record
+
+Trunk repeaters
+^^^^^^^^^^^^^^^
 
 Trunks and long branches are buffered with ``sg13g2_buf_8``. Their spacing
 comes from the flow's clock wire (2.49 ohm/um and 0.145 fF/um, an average of
@@ -1031,45 +1116,152 @@ corner:
      - 0.25
 
 We buffer every 400 um. That is within 10% of the best delay per mm, and its
-slew of 0.09 ns at slow (0.08 ns at typical) leaves room under the 150 ps
-limit at typical for the leaf nets. The tree builder's spacing in earlier
-runs, 100 um, cost about 1 ns of insertion across this die.
+slew of 0.09 ns at slow leaves room under the 0.30 ns net limit. The tree
+builder's spacing in earlier runs, 100 um, cost about 1 ns of insertion across
+this die.
 
-The budget at the slow corner, with a drive-8 stage at about 0.22 ns and a
-clock gate at about 0.3 ns, is:
-
-* Five fanout levels, three trunk stages and two gates give at least 2.4 ns.
-  The tree as built reaches its earliest register at 3.7 ns: 1.5 ns from the
-  pin to the engine's unit gate, 1.3 ns across the engine's subtree to its bank
-  gates (five stages of branching over 1.5 mm) and 0.9 ns through a bank gate
-  and the leaf levels.
-* Every other branch is shallower and is delayed to match it, so insertion is
-  3.7 to 4.6 ns with a mean of 4.2 ns. The tree builder delays branches with
-  chains of buffers and overshoots by up to 0.6 ns, so the flow connects every
-  branch that hangs from such a chain and arrives more than 0.1 ns after the
-  mean higher up its chain (``flow/clock_balance.tcl``). That leaves a skew of
-  0.9 ns at slow and 0.45 ns at fast, which setup and hold repair absorb.
-* The registers on port paths must lie within 0.5 ns of the mean at every
-  corner. The balance brings them within 0.35 ns at slow on the placed design.
-* A net of the tree with more than eight sinks gets a copy of its driver beside
-  the farther half of its sinks, and a leaf buffer whose sinks see more than
-  0.19 ns at slow (about 0.13 ns at typical) is made stronger
-  (``flow/clock_repair.tcl``).
+SRAM lead
+^^^^^^^^^
 
 The SRAMs' clock pins are driven early. The lower bound on the lead over the
 registers that drive their inputs is 1.0 ns at the slow corner after OCV,
 because the address, mask and data hold there is up to 0.91 ns. The upper
 bound comes from the inputs' setup: a register's clock-to-output and wire, up
 to 0.97 ns of setup (the enables) and the 0.26 ns setup uncertainty must fit
-into the period less the lead. The same lead gives the read paths their time
-back, since the macro's access is up to 6.5 ns at slow. Each SRAM's clock gate
-is taken off the clock net before the tree is built and placed beside the
-macro's clock pin. The nine gates then hang on a branch of their own: a root
-buffer at the clock port, repeaters every 600 um, a trunk buffer at the middle
-of the SRAM columns and one buffer for each column, all of drive 8 or less.
-The branch reaches the SRAM clock pins at 2.1 to 2.3 ns at slow, against the
-registers' 3.7 to 4.6 ns. Read data is captured in flops beside each macro's
-pin edge.
+into the period less the lead. On trial tM's tree, at a lead of 1.78 ns, the
+SRAM inputs had 2.54 ns of setup slack at slow on estimated wires, so the lead
+may grow to about 4 ns before their setup binds. The same lead gives the read
+paths their time back, since the macro's access is up to 6.5 ns at slow.
+
+Each SRAM's clock gate is taken off the clock net before the tree is built and
+placed beside the macro's clock pin. The nine gates then hang on a branch of
+their own: a root buffer at the clock port, repeaters every 600 um, a trunk
+buffer at the middle of the SRAM columns and one buffer for each column, a lone
+gate's column too, with repeaters every 600 um between the trunk and a far
+column. Every buffer is of drive 8 or less. The branch reaches the SRAM clock
+pins at 2.1 to 2.4 ns at slow. Because the skew balance delays early branches
+and never speeds up the latest, the registers' insertion stays above the
+branch's by more than the 1.0 ns bound. Read data is captured in flops beside
+each macro's pin edge.
+
+Maximum transition
+~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty allows 2.5 ns of transition on every standard-cell pin at the
+slow corner, and 0.595 ns on the SRAM address, data, enable and clock pins.
+Near the cell limit a single net costs more delay than the setup margin holds.
+A drive-1 NAND3 into 97.5 fF, for example, falls in 1.31 ns and takes about
+1.1 ns, against 0.21 ns into 10 fF. Both modes' constraints therefore set two
+tighter limits:
+
+* 0.5 ns on the design, for data nets.
+* 0.30 ns on the clock paths of ``clk`` and ``reg_clk``.
+
+Each limit applies at every corner of the mode, and the slow corner binds.
+
+The table compares data limits at the slow corner. Setup is that of the scan
+flop ``sg13g2_sdfrbpq_1`` with its clock at 0.2 ns. The extra delay is what a
+transition at the limit adds to a drive-1 NAND2 into 10 fF, over a 0.1 ns
+input, and the load is what a drive-1 NAND2 can drive within the limit. The
+last three columns come from the placed database of release 1.0 on the
+placement wire estimate: the data nets over the limit in the functional mode,
+the buffers that ``repair_design`` adds with the flow's 20% slew margin, and
+the endpoints then left with less than 1 ns of setup slack on ideal clocks. The
+kit's row is the database as placed.
+
+.. list-table:: Data transition limit, slow corner
+   :header-rows: 1
+
+   * - Limit (ns)
+     - Share of 8.51 ns
+     - Flop setup (ns)
+     - Extra NAND2 delay (ns)
+     - NAND2 load (fF)
+     - Nets over
+     - Buffers added
+     - Endpoints under 1 ns
+   * - 0.3
+     - 3.5%
+     - 0.380
+     - 0.065
+     - 30
+     - 11,431
+     - 19,073
+     - 58
+   * - 0.5
+     - 5.9%
+     - 0.448
+     - 0.111
+     - 53
+     - 3,724
+     - 6,200
+     - 37
+   * - 0.75
+     - 8.8%
+     - 0.492
+     - 0.159
+     - 81
+     - 1,706
+     - 2,788
+     - 230
+   * - 1.0
+     - 11.8%
+     - 0.533
+     - 0.198
+     - 109
+     - 717
+     - 1,262
+     - 358
+   * - 2.5 (kit)
+     - 29.5%
+     - 0.719
+     - 0.377
+     - 277
+     - 1
+     - 0
+     - 472
+
+We take 0.5 ns. A net at the limit costs its receiver about 0.1 ns, and a
+drive-1 NAND2 can still drive about 50 fF, so repair acts on about 3% of the
+116,000 nets. The buffers add 0.093 mm^2 (about 5% of the standard-cell
+area) and leave far fewer near-critical endpoints than 0.75 ns, which costs
+half as much. At 0.3 ns the buffers' own delay takes over, and three times as
+many buffers leave 58 endpoints under 1 ns against 37. The value also lies
+under the SRAM inputs' own limit. Extracted wires load those pins more than the placement
+estimate, so the margin is needed there.
+
+On the same database, ``repair_design`` brings every data net under 0.5 ns
+except ``scan_out[2]`` to ``scan_out[7]``, which stay at 0.83 to 2.08 ns. Their
+port buffers sit 1.6 to 2.7 mm from the pins, and the resizer leaves the wire
+into an output port unbuffered. The scan-out port buffers must therefore be
+placed at their pins.
+
+For the clock paths we take 0.30 ns, the slow-corner target for every net of
+the tree (Clock tree). It is half the SRAM clock pins' 0.595 ns, and a chain of
+drive-8 repeaters meets it at up to 800 um spacing. The clock gate
+``sg13g2_slgcp_1`` has no stronger size and reaches 0.30 ns into 45.6 fF, so a
+gate that drives a long net needs a buffer beside it. Slews at typical are
+about two thirds of those at slow, which puts 0.30 ns at about 0.20 ns there.
+Register clock pins are held tighter, by the tree's leaf budget and by
+sign-off's 150 ps at typical. A 0.30 ns clock edge adds 0.04 ns to a flop's
+clock-to-output over a 0.19 ns edge.
+
+Sign-off's electrical check reads both modes' constraints and judges every pin
+at every corner against the tightest Liberty or SDC limit. The timer applies
+the design limit to the clock tree as well, but it does not apply a
+``-clock_path`` limit to a propagated clock. Tree pins are therefore held to
+0.5 ns by sign-off, and the 0.30 ns limit is measured by the project's
+clock-tree check at every pin of the tree at every corner. It times the
+functional mode; the shift mode has the same tree with every gate open.
+
+Release 1.0 meets neither value on its clock tree. On its routed database,
+before the post-route repair, 70 pins of the tree are over 0.30 ns at slow on
+the flow's extraction, and 8 over 0.5 ns. After that repair the hit buffer's
+unit gate still drives a net with 0.69 ns at slow, so that layout fails
+sign-off's electrical check under these constraints. The ECO is timed with the
+same constraints, and its 10% higher wire capacitance raised that net to
+0.75 ns. The frozen tree therefore needs about 10% of room under 0.30 ns, or
+the ECO must repair the tree.
 
 Internal interfaces
 -------------------

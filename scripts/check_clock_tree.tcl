@@ -3,10 +3,10 @@ set corner_libs [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-# Limits of the specification's Clock tree section: register skew on clk and tree net slew at the slow corner, the
+# Limits of the specification's Clock tree section: register skew on clk at the slow corner, tree net slew, the
 # port registers and reset synchronizers against the mean arrival at every corner, and the SRAM lead at slow.
 set skew_limit [dict create slow 0.6 typ - fast -]
-set tree_slew_limit [dict create slow 0.30 typ - fast -]
+set tree_slew_limit [dict create slow 0.30 typ 0.30 fast 0.30]
 set port_limit 0.5
 set sram_limit [dict create slow 1.0 typ - fast -]
 set failed 0

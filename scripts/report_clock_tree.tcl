@@ -43,6 +43,24 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 report_wns > /dev/null
 
+# Drawn length of a routed net: the long side of each wire segment, vias aside.
+proc wire_length {wire} {
+  set paths [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $paths $wire
+  set path [odb::new_dbWirePath]
+  set segment [odb::new_dbWirePathShape]
+  set length 0
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $segment]} {
+      set shape [$segment cget -shape]
+      if {![$shape isVia]} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return $length
+}
+
 # TREE WALK
 # Every net reached from the clock ports through buffers, inverters and clock gates. Wire length is the routed
 # length where the net has wires, else its half-perimeter.
@@ -85,7 +103,7 @@ foreach port_name {clk reg_clk} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set routed [expr {$routed + [$wire getLength] / double($dbu)}]
+      set routed [expr {$routed + [wire_length $wire] / double($dbu)}]
     } elseif {[llength $xs] > 1} {
       set estimated [expr {$estimated + ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
