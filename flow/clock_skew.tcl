@@ -3,8 +3,8 @@
 # branches that the builder balanced against a slow gate got a drive-8 driver, and the builder's balance overshoots.
 # Registers that arrive more than CLOCK_SKEW_WINDOW before the latest register are delayed at the highest net of
 # the tree whose whole subtree can take the delay without passing the latest arrival, by small buffers beside the
-# net's driver, one for each CLOCK_SKEW_STEP of delay. Passes repeat on freshly estimated wires until none adds a
-# buffer. Late branches are handled before, by clock_balance.tcl. Needs clock_repair.tcl's procs.
+# net's driver, one for each whole CLOCK_SKEW_STEP of delay. Passes repeat on freshly estimated wires until none
+# adds a buffer. Late branches are handled before, by clock_balance.tcl. Needs clock_repair.tcl's procs.
 proc skew_tree_cell {iterm} {
   set inst [$iterm getInst]
   return [expr {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]] && \
@@ -100,9 +100,10 @@ proc skew_walk {block net floor latest step} {
   if {$low eq "" || $low >= $floor} {
     return
   }
-  set delay [expr {min($floor - $low, $latest - $high)}]
-  if {$delay >= $step / 2.0 && [net_driver $net] ne ""} {
-    skew_delay $block $net [expr {max(1, int(round($delay / $step)))}]
+  # Only whole stages that fit under the latest arrival are added, so that the latest never moves.
+  set stages [expr {int(min($floor - $low, $latest - $high) / $step)}]
+  if {$stages >= 1 && [net_driver $net] ne ""} {
+    skew_delay $block $net $stages
     return
   }
   # Registers that hang straight on this net, beside subtrees that cannot take the delay, get a delayed buffer of
@@ -122,7 +123,7 @@ proc skew_walk {block net floor latest step} {
     }
   }
   if {[llength $early] > 0 && [llength $early] < [llength [net_sinks $net]]} {
-    set delay [tcl::mathfunc::min {*}[lmap entry $early { lindex $entry 1 }]]
+    set delay [expr {max($step, [tcl::mathfunc::min {*}[lmap entry $early { lindex $entry 1 }]])}]
     set sum_x 0.0
     set sum_y 0.0
     foreach entry $early {
@@ -133,7 +134,7 @@ proc skew_walk {block net floor latest step} {
     set name "clock_skew_$::skew_nets"
     set master [[ord::get_db] findMaster sg13g2_buf_2]
     set input $net
-    set stages [expr {max(1, int(round($delay / $step)))}]
+    set stages [expr {int($delay / $step)}]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set buffer [odb::dbInst_create $block $master ${name}_$stage]
       $buffer setLocation [expr {round($sum_x / [llength $early]) + $stage * 2 * [$master getWidth]}] \
@@ -153,20 +154,25 @@ proc skew_walk {block net floor latest step} {
   }
 }
 
+proc clock_skew_balance {block passes} {
+  set root [[$block findBTerm clk] getNet]
+  set before $::skew_buffers
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ::skew_spans [dict create]
+    set added $::skew_buffers
+    lassign [skew_span $root] low latest
+    skew_walk $block $root [expr {$latest - $::env(CLOCK_SKEW_WINDOW)}] $latest $::env(CLOCK_SKEW_STEP)
+    puts [format "clock skew balance: pass %d, registers from %.3f to %.3f ns, %d buffers added" $pass $low $latest \
+      [expr {$::skew_buffers - $added}]]
+    global_connect
+    estimate_parasitics -placement
+    if {$::skew_buffers == $added} {
+      break
+    }
+  }
+  puts "clock skew balance: [expr {$::skew_buffers - $before}] buffers added"
+}
+
 set ::skew_nets 0
 set ::skew_buffers 0
-set root [[$block findBTerm clk] getNet]
-for {set pass 0} {$pass < 10} {incr pass} {
-  set ::skew_spans [dict create]
-  set added $::skew_buffers
-  lassign [skew_span $root] low latest
-  skew_walk $block $root [expr {$latest - $::env(CLOCK_SKEW_WINDOW)}] $latest $::env(CLOCK_SKEW_STEP)
-  puts [format "clock skew balance: pass %d, registers from %.3f to %.3f ns, %d buffers added" $pass $low $latest \
-    [expr {$::skew_buffers - $added}]]
-  global_connect
-  estimate_parasitics -placement
-  if {$::skew_buffers == $added} {
-    break
-  }
-}
-puts "clock skew balance: $::skew_buffers buffers at $::skew_nets nets"
+clock_skew_balance $block 12

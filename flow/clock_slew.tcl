@@ -3,8 +3,8 @@
 # the SDC) drives the builder's first buffer 650 um away, a clock gate (drive 1) drives its subtree's root buffer at
 # the centre of the subtree's sinks, up to 790 um away, and a few lone registers hang on long upper nets. Each clock
 # port gets a drive-8 buffer at the pin, a gate whose net misses CLOCK_NET_SLEW at the slow corner gets a drive-8
-# buffer beside it, and a buffer whose net misses it is copied beside the farther half of its sinks. A copy whose
-# parent net is full repeats the net instead. Needs clock_repair.tcl's procs, the SDC and estimated wires.
+# buffer beside it, and a buffer whose net misses it is copied beside the farther half of its sinks. Needs
+# clock_repair.tcl's procs, the SDC and estimated wires.
 proc slew_worst {net} {
   set worst 0.0
   foreach sink [net_sinks $net] {
@@ -107,8 +107,13 @@ proc tree_net_slew_repair {block target passes} {
         set name "[$inst getName]_slew_[incr ::slew_copies]"
         set copy [slew_buffer $block $master $name $copy_x $copy_y]
         set copy_net [slew_new_net $block ${name}_net]
+        # The copy shares its original's input only where a buffer drives that net and has room for one more
+        # load. Behind a port, a gate or a full net it repeats the net instead: a copy of a port's root buffer
+        # hung on the port's own net gave that net 0.48 ns and split the whole tree in two.
         set parent [[$inst findITerm A] getNet]
-        if {[llength $sinks] == 1 || [llength [net_sinks $parent]] >= 8} {
+        set parent_driver [net_driver $parent]
+        if {[llength $sinks] == 1 || [llength [net_sinks $parent]] >= 8 || $parent_driver eq "" || \
+            ![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} {
           set parent $net
         }
         [$copy findITerm A] connect $parent

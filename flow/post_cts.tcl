@@ -22,10 +22,26 @@ source $::env(FLOW_DIR)/clock_skew.tcl
 detailed_placement
 estimate_parasitics -placement
 tree_net_slew_repair $block $::env(CLOCK_NET_SLEW) 6
+clock_skew_balance $block 6
+detailed_placement
+estimate_parasitics -placement
+tree_net_slew_repair $block $::env(CLOCK_NET_SLEW) 3
 source $::env(FLOW_DIR)/clock_report.tcl
+
+# TREE HELD IN PLACE
+# Timing repair puts some 3,000 hold buffers among the registers. The tree's cells keep the places that the balance
+# was judged on while those are legalized, and the report after repair is made on freshly estimated wires.
+set tree_cells [lmap net [clock_tree_nets $block] { expr {[net_driver $net] eq "" ? [continue] : [[net_driver $net] getInst]} }]
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_report.tcl
