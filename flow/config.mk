@@ -117,7 +117,7 @@ export CLOCK_NET_SLEW = 0.25
 export CLOCK_LEAF_SLEW = 0.15
 export CLOCK_INNER_SLEW = 0.20
 # Early registers are delayed to within this window below the latest, in steps of one small buffer (ns, slow).
-export CLOCK_SKEW_WINDOW = 0.40
+export CLOCK_SKEW_WINDOW = 0.30
 export CLOCK_SKEW_STEP = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -273,3 +273,33 @@ made the run.
      - 0 (main deck), LVS pass; SIGNOFF PASS for both (30 and 31 checks, lock among them); release 1.0
      - 2.36 before the tree
      - ``close_8.rst``
+   * - baseline_1
+     - ``c139a01``, clean checkout, empty build folder
+     - ``make closed`` (2 h 54 min, two repair rounds as ``close_8``), measured at the tree stage, routed and final
+     - +0.253
+     - 0
+     - met (+0.021)
+     - 0
+     - not run (the layout of ``close_8``, rebuilt)
+     - 2.36 before the tree
+     - ``baseline_1.rst``
+   * - tree_1
+     - ``c139a01`` placement, the tree stage of ``93a52f2`` and earlier drafts
+     - tree stage only, 21 trials at four threads
+     - not judged
+     - not judged
+     - not judged
+     - none routed
+     - none routed
+     - the placement of ``baseline_1``
+     - ``tree_1.rst``
+   * - rtl_jobs
+     - ``c139a01`` netlist and placement
+     - sign-off's rtl check alone at four, six and eight jobs
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - rtl passes at every job count
+     - not judged
+     - ``rtl_jobs.rst``
