@@ -17,8 +17,33 @@ passing; `make release` then ran `signoff run --release` on both configurations 
 run `release_1`): SIGNOFF PASS for both, lock, rtl and record among the checks (`runs/release_1.txt`,
 `runs/close_8.rst`). The layout stages stood by their content stamps in that run: `close_8` is `make closed` at
 commit `e0d916d` from an empty build folder, and `eco_1` is `make eco` at `1c08641` on it. `make signoff` from an
-empty build folder in one go (about ten hours here) has not run; see Open.
+empty build folder in one go has not run as a run of this project; see Open.
 The figures in this README come from the runs and commits named in the table and in `runs/runs.rst`.
+
+**Release 1.1 is in progress and not declared; 1.0 stays the release.** Release 1.1 keeps the frozen RTL and
+rebuilds the frozen layout with a new clock tree for power, then the ECO on it. What has landed:
+
+- The baseline (`runs/baseline_1.rst`): `close_8` rebuilt from an empty build folder at `c139a01` (`make closed`,
+  2 h 54 min beside other runs, identical to `close_8`) and measured with the scripts that judge 1.1. Workload
+  power at typical on sign-off's extraction is 54.493 mW of standard cells, 18.090 mW of it in the clock network;
+  skew on `clk` at slow is 0.882, 0.966 and 1.244 ns at the tree stage, after routing and on the final layout.
+- The tree (`runs/tree_1.rst`, 21 trials on `close_8`'s placement; specification, Clock tree): the builder's tree
+  without dummy loads, drive-8 buffers at the clock ports and beside every gate whose net misses 0.25 ns, copies
+  and repeaters for slow nets, leaves sized to 0.15 ns and delay chains to drive 2, and a balance that delays
+  early branches by whole small-buffer stages. On the trials' placement it gave 23% less clock-network power
+  (13.9 against 18.0 mW) and skew 0.513 against 0.882 ns at the tree stage.
+- The flow changes of 1.1: maximum transition 0.5 ns on data and 0.30 ns on clocks in both modes (specification,
+  Maximum transition), scan port buffers at their pins, a buffer for every SRAM column, a 10% margin in the
+  post-route limit repair, the ECO configuration's coverage exclusions, and the clock-tree check holding the 1.1
+  limits (skew 0.6 ns at slow, tree slew 0.30 ns, reset synchronizers in the 0.5 ns port window). That check
+  fails on `close_8`, so `make signoff` at the head of main needs the 1.1 layout.
+- Reports for the run records: `make report-paths` (ten worst setup paths at slow and hold paths at fast with
+  the clock arrival at both ends) and `make report-clock-tree`.
+
+The first 1.1 layout build (`93a52f2`) was stopped at global routing: a copy of the clock port's root buffer had
+split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window) reached 0.584 ns
+of skew at its tree stage, and a third (`219448c`, 0.30 ns window) was started from the same placement. Neither
+had finished routing at this landing, so no 1.1 layout is signed off yet.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
@@ -111,35 +136,45 @@ Open:
   RTL that synthesis removed or merged have no partner; the runs at eight jobs prove 14,033 of 14,042 registers
   and all 1,402 macro inputs on the same inputs. It is not `--release`: every release run at eight jobs passed.
   Sign-off is pinned at eight jobs in the Makefile. The cause inside the check is not known, and the count of
-  runs is small.
-- `make signoff` has not run in one go from an empty build folder: that takes about ten hours here, longer than a
-  session. Release 1.0's `make signoff` (`signoff_2`) ran on a clean checkout with the build folder linked, so
+  runs is small. The rtl check run alone on release 1.0's inputs at four, six and eight jobs reads 14,042
+  registers of the RTL and passes every time, with identical scripts and readings in its folders
+  (`runs/rtl_jobs.rst`), so the difference shows only in whole runs. Whole runs at four and eight jobs on the
+  same inputs, to compare their rtl folders, have not run: a whole run peaks at about 31 GB and did not fit
+  beside the 1.1 layout builds.
+- `make signoff` has not run in one go from an empty build folder as a run of this project. The earlier estimate
+  of ten hours was wrong: `make closed` from an empty build folder took 2 h 54 min (`baseline_1`, beside other
+  runs), and the ECO with both sign-offs and the project's checks took about three hours more in earlier runs.
+  Release 1.1's `make signoff` is to run in one go from an empty build folder. Release 1.0's `make signoff` (`signoff_2`) ran on a clean checkout with the build folder linked, so
   `routed`, `closed` and `eco` stood by their content stamps; those layouts were built from an empty folder by
   `make closed` (`close_8`) and then `make eco` on it (`eco_1`), each run alone. The stamps of those two runs
   were written by hand after `git diff` showed no input change (`runs/close_8.rst`). Two whole sign-off runs at
   eight jobs do not fit in this machine's memory side by side (a first attempt beside `make release` was stopped
   by the out-of-memory killer), so `make signoff` and `make release` run one after the other.
-- The ECO's sign-off configuration lacks the frozen configuration's two coverage exclusions of the register
-  core's idle branches, so its coverage counts them as missed (98.37% of branches against 98.77%); both pass.
-- The limit repair acts only on pins over their limit, with no margin, so a round can leave pins that rerouting
-  pushed over (5 SRAM data pins after the ECO's round 1, mended in round 2).
+- The ECO's sign-off configuration of release 1.0 lacked the frozen configuration's two coverage exclusions of
+  the register core's idle branches (98.37% of branches against 98.77%; both pass). The configuration now has
+  them; no ECO has run with it yet.
+- The limit repair of release 1.0 acted only on pins over their limit, so a round could leave pins that
+  rerouting pushed over (5 SRAM data pins after the ECO's round 1, mended in round 2). It now mends pins within
+  10% of their limit (`ECO_LIMIT_MARGIN`); no repair loop has run with it yet.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
   each beside the real logic, over all bench runs at three seeds, found no output that either changes (the
   captured word after a write is the one already held, and every way back into counting restarts the counter),
   so no test can catch them; sign-off's own equivalence proof did not finish on a design this size.
 - The full-bin run gives 98 cycles a seed (392 column-cycles), above the 384 that the workload meets. It is an
-  information figure, but the specification's argument that full bins keep the rate counts only lane
-  occupancy and not the wait for the result.
+  information figure; the specification (Throughput and sizing) now counts the wait for the search result,
+  two lost turns a seed, and no longer claims that full bins keep the rate.
 - The register core's two idle branches behind its unit gate are excluded from coverage with a written reason
   (`signoff/drawknife_kf.toml`).
-- The project's clock-tree report puts the reset synchronizer `u_core_reset.first_stage` 0.579 ns after the mean
+- On release 1.0, the project's clock-tree report puts the reset synchronizer `u_core_reset.first_stage` 0.579 ns after the mean
   clock arrival at slow on `close_8` (0.551 ns on `eco_1`), behind a clock-pin buffer at the end of a long leaf
   wire. Its input is the asynchronous reset, so sign-off's port window leaves it out and the repair did not move
   it.
 - The hit buffer's unit gate (drive 1) drives its subtree's root 791 um away, with 0.69 ns of slew at slow on
   that net on `close_8` (0.75 ns on `eco_1`, under the raised capacitance), at the input of
   `clkbuf_0_u_hit_buffer.g_occupancy[0].u_counter_gate.clk` (`scripts/check_clock_tree.tcl` in `signoff_2`);
-  the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse.
+  the registers below see clean edges, and a buffer after the gate (trial t5) made the skew worse. The 1.1 tree
+  puts a drive-8 buffer beside every such gate before its skew balance, and its check holds both items to the
+  specification; they stay open until a 1.1 layout is signed off.
 
 ## Layout of the repository
 
@@ -182,8 +217,8 @@ The layout stages `routed`, `closed` and `eco` stand by content: `scripts/stage_
 `build/stamps` a hash of each stage's input files, of the tools and kit files that the flow reads and of the
 pinned settings, and the stage runs again only when one of them changed. A new checkout with a built build
 folder so goes straight to sign-off (about two hours for both layouts); from an empty build folder `make
-signoff` takes about ten hours on this machine, longer than one session, and the stages can be run one at a time
-(`make closed`, `make eco`, and so on). Do not run `make -n` on these targets: GNU make runs recipe lines that
+signoff` rebuilds both layouts first (`make closed` took 2 h 54 min on release 1.0's inputs), and the stages
+can be run one at a time (`make closed`, `make eco`, and so on). Do not run `make -n` on these targets: GNU make runs recipe lines that
 hold `$(MAKE)` even then, and the repair loop empties its folders.
 
 `signoff run signoff/drawknife_kf_ir_slow.toml --only power,ir --out build/signoff/ir_slow` (and `_ir_fast`,
