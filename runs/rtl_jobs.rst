@@ -73,6 +73,9 @@ Every run gave the same items (the first line is from the run at four jobs)::
     macros pass 1402 of 1402 macro inputs proved equal to the RTL
     random pass 0 differences from the RTL in 64 random runs of 20000 cycles
 
+A fourth run at four jobs, made later beside two eight-thread layout builds
+(load about 11.5 on 15 cores), also passed, in 224 s.
+
 The rtl check alone does not reproduce the failure. At four, six and eight
 jobs it read 14,042 RTL registers and passed. The runs took about one core
 each (102% of CPU), so this check made no use of the further jobs.
@@ -152,7 +155,10 @@ What stays unknown
   folders it shares with the other checks, or its time budgets), and these
   runs do not exercise that.
 * Which reading gave the failing runs' 14,183 registers, and where
-  ``read_first`` became one register, is not known.
+  ``read_first`` became one register, is not known. The written reading keeps
+  more registers than the optimised one, so a failing run that stopped at the
+  written reading would read more than 14,042; this is a reading of the
+  figures, not something these runs show.
 * We tried no RTL rewrite. The unchanged RTL passes the rtl check alone at four
   and eight jobs, so a pass on a rewrite would show nothing.
 * The next step is a whole run at four jobs on these inputs, with its rtl

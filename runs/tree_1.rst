@@ -234,3 +234,60 @@ SRAM lead is 2.199 ns, within the window that the specification's Clock tree sec
 
 Not tried: a trunk of our own from the clock pin to the unit gates, with their subtrees handed to the builder. The
 builder's handling of a list of gated nets (tD1) would have to be understood first.
+
+Tree stage of the 1.1 layout builds
+-----------------------------------
+
+The layout builds start from their own placement, made with the 1.1
+constraints (0.5 ns data transition, scan port buffers at their pins), and run
+timing repair after the tree. Figures are on the written tree-stage database,
+after timing repair, at slow on estimated wires, by the same scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flow
+     - Skew
+     - Insertion min to max
+     - Port registers from the mean
+     - Worst tree slew
+     - SRAM lead
+     - Clock network (mW)
+     - Hold buffers
+   * - b11, first try
+     - ``93a52f2``
+     - 0.822
+     - 4.617 to 5.438
+     - 0.223
+     - 0.644
+     - 1.972
+     - not measured
+     - 3,107
+   * - b11
+     - ``a702740``, window 0.40 ns
+     - 0.584
+     - 3.949 to 4.532
+     - 0.311
+     - 0.250
+     - 1.683
+     - 13.547
+     - 2,530
+   * - b12
+     - ``219448c``, window 0.30 ns
+     - 0.424
+     - 4.174 to 4.597
+     - 0.185
+     - 0.250
+     - 1.872
+     - 13.794
+     - 2,652
+
+On the first try the slew repair had copied the clock port's root buffer onto
+the port's own net, 0.48 ns of slew at its input, and the two halves of the
+tree arrived apart. The build was stopped at global routing, and a copy now
+repeats the net behind a port, a gate or a full net. The balance of ``a702740``
+stopped 0.12 ns short of its window, since it adds only whole stages, and the
+registers moved a little when timing repair's hold buffers were legalized, so
+0.584 ns was left with nothing to spare for routing. ``219448c`` narrows the
+window to 0.30 ns. Both builds went on to routing from the same placement.
