@@ -1032,12 +1032,16 @@ the tree stage (``flow/post_cts.tcl``) in this order:
    0.15 ns at slow, and each buffer inside a delay chain to drive 2
    (``flow/clock_sizing.tcl``). Buffers that drive wires into the tree keep
    drive 8, because a weaker one slows the edge at every buffer below it.
-7. Registers that arrive more than 0.40 ns before the latest register are
+7. Registers that arrive more than 0.30 ns before the latest register are
    delayed at the highest net whose whole subtree can take the delay, by one
    ``sg13g2_buf_2`` beside the net's driver for each 0.12 ns
    (``flow/clock_skew.tcl``). Registers that hang straight on a net beside
-   subtrees that cannot take it get a delayed buffer of their own.
-8. New buffers are legalized and step 5 runs again.
+   subtrees that cannot take it get a delayed buffer of their own. Only
+   whole stages that fit under the latest arrival are added, so the latest
+   never moves and the balance stops up to one stage short of its window.
+8. New buffers are legalized, steps 5 and 7 run again, and step 5 once more.
+   The tree's cells are then held in place while timing repair's hold buffers
+   are legalized.
 
 The limits on the final layout, with sign-off's extraction, are:
 
@@ -1058,29 +1062,26 @@ extra wire capacitance moved release 1.0's latest arrival by 0.12 ns and the
 worst net's transition by 0.06 ns, and the 0.05 ns of margin on every net
 covers the latter.
 
-.. list-table:: The tree at each stage, slow corner
+.. list-table:: Release 1.0's tree at each stage, slow corner
    :header-rows: 1
 
    * - Figure
      - Tree stage, estimated wires
      - Routed, extracted
      - Final, extracted
-   * - Register insertion, release 1.0
+   * - Register insertion
      - 3.669 to 4.551 ns
      - 3.377 to 4.343 ns
-     - see the README
-   * - Register skew, release 1.0
+     - 3.378 to 4.623 ns
+   * - Register skew
      - 0.882 ns
      - 0.966 ns
      - 1.244 ns
-   * - Register insertion, this tree
-     - 4.572 to 5.085 ns
-     - see the run record
-     - see the run record
-   * - Register skew, this tree
-     - 0.513 ns
-     - see the run record
-     - see the run record
+
+This tree, built on the 1.1 placement, has 4.174 to 4.597 ns of insertion and
+0.424 ns of skew at the tree stage on estimated wires, after timing repair. Its
+routed and final figures belong to the run record of the layout that carries
+it.
 
 Trunk repeaters
 ^^^^^^^^^^^^^^^

@@ -41,9 +41,11 @@ rebuilds the frozen layout with a new clock tree for power, then the ECO on it. 
   the clock arrival at both ends) and `make report-clock-tree`.
 
 The first 1.1 layout build (`93a52f2`) was stopped at global routing: a copy of the clock port's root buffer had
-split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window) reached 0.584 ns
-of skew at its tree stage, and a third (`219448c`, 0.30 ns window) was started from the same placement. Neither
-had finished routing at this landing, so no 1.1 layout is signed off yet.
+split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window, build b11) reached
+0.584 ns of skew at its tree stage, and the third (`219448c`, 0.30 ns window, build b12), started from the same
+placement, 0.424 ns, with 13.8 mW in the clock network on estimated wires against 18.0 mW for release 1.0's tree
+stage (`runs/tree_1.rst`). Neither had finished its repair loop at this landing, so no 1.1 layout is signed off
+yet.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
