@@ -137,6 +137,8 @@ export CLOCK_PIN_CLUSTER = 40
 # A port register later than the mean clock arrival by more than this (ns, slow, extracted) has its clock-pin buffer
 # fed one level higher up the tree (sign-off allows 0.5 ns).
 export PORT_SKEW_TARGET = 0.4
+# Early registers are delayed again on sign-off's extraction, to within this window below the latest (ns, slow).
+export CLOCK_SKEW_WINDOW_ROUTED = 0.42
 
 # ROUTING
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.

@@ -287,6 +287,8 @@ if {$clock_pins_repaired > 0} {
 if {[port_clock_repair $::env(PORT_SKEW_TARGET)] > 0} {
   read_extracted
 }
+source $::env(FLOW_DIR)/clock_skew_routed.tcl
+clock_skew_routed $block $::env(CLOCK_SKEW_WINDOW_ROUTED) $::env(CLOCK_SKEW_STEP) 6
 
 # RESIZING AND HOLD ON SIGN-OFF PARASITICS
 # Resizing changes no net, so it runs on the extracted wires, read again after each pass (see above: on close_5 the

@@ -29,7 +29,7 @@ RESULTS = 'build/flow/results/ihp-sg13g2/drawknife_kf'
 # the rows that sign-off asks to remove, so the loop takes the same steps whatever the list holds.
 # Scripts of the post-route repair loop and of the hand-off views, which the routed stage does not read.
 LOOP_FILES = ['flow/close_loop.sh', 'flow/eco_repair.tcl', 'flow/eco_resume.tcl', 'flow/eco_route_finish.tcl',
-              'flow/repair_met.py']
+              'flow/repair_met.py', 'flow/clock_skew_routed.tcl']
 NOT_ROUTED = LOOP_FILES + ['flow/flow.mk', 'flow/views.mk', 'flow/write_views.tcl', 'flow/write_timing_view.tcl']
 
 STAGES = {
