@@ -1042,6 +1042,11 @@ the tree stage (``flow/post_cts.tcl``) in this order:
 8. New buffers are legalized, steps 5 and 7 run again, and step 5 once more.
    The tree's cells are then held in place while timing repair's hold buffers
    are legalized.
+9. In each round of the post-route repair, early registers are delayed again
+   in the same way on sign-off's extraction, to a 0.42 ns window
+   (``flow/clock_skew_routed.tcl``). Routing spreads the registers again,
+   because the long upper nets come out faster than estimated: on build b11
+   skew went from 0.584 ns at the tree stage to 0.790 ns after routing.
 
 The limits on the final layout, with sign-off's extraction, are:
 

@@ -34,7 +34,7 @@ rebuilds the frozen layout with a new clock tree for power, then the ECO on it. 
   (13.9 against 18.0 mW) and skew 0.513 against 0.882 ns at the tree stage.
 - The flow changes of 1.1: maximum transition 0.5 ns on data and 0.30 ns on clocks in both modes (specification,
   Maximum transition), scan port buffers at their pins, a buffer for every SRAM column, a 10% margin in the
-  post-route limit repair, the ECO configuration's coverage exclusions, and the clock-tree check holding the 1.1
+  post-route limit repair, a skew balance on sign-off's extraction in each post-route round, the ECO configuration's coverage exclusions, and the clock-tree check holding the 1.1
   limits (skew 0.6 ns at slow, tree slew 0.30 ns, reset synchronizers in the 0.5 ns port window). That check
   fails on `close_8`, so `make signoff` at the head of main needs the 1.1 layout.
 - Reports for the run records: `make report-paths` (ten worst setup paths at slow and hold paths at fast with
