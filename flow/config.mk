@@ -128,7 +128,9 @@ export SKIP_REPORT_METRICS = 1
 # POST-ROUTE REPAIR
 export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.05
-export ECO_SLEW_MARGIN = 40
+# The slew margin sits on the SDC's 0.5 ns data limit: at 40%, as under the kit's 2.5 ns alone, the buffering on
+# the placement estimate took every data net over 0.3 ns and touched 8,303 nets in build b11's first round.
+export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 40
 # Percent of a pin's slew or capacitance limit kept free by the post-route limit repair.
 export ECO_LIMIT_MARGIN = 10
