@@ -291,3 +291,31 @@ stopped 0.12 ns short of its window, since it adds only whole stages, and the
 registers moved a little when timing repair's hold buffers were legalized, so
 0.584 ns was left with nothing to spare for routing. ``219448c`` narrows the
 window to 0.30 ns. Both builds went on to routing from the same placement.
+
+Build b11 after routing
+-----------------------
+
+Build b11 (``a702740``) routed with no global-route overflow (Metal2 58%,
+Metal3 57%) and reached, on sign-off's extraction of the routed layout (round 0
+of the repair loop):
+
+* setup +0.078 ns at slow (release 1.0's routed layout: -0.578 ns), hold
+  -0.052 ns at fast on 12 endpoints, 91 data pins over the 0.5 ns transition
+  limit, clock-pin slew 131 ps at typical;
+* on the clock-tree check: skew 0.790 ns at slow, insertion 3.679 to 4.470 ns,
+  port registers 0.469 ns from the mean, worst tree net 0.245 ns, SRAM lead
+  1.697 ns; at typical and fast, skew 0.473 and 0.331 ns.
+
+Skew grew by 0.21 ns from the tree stage, twice release 1.0's growth, because
+the estimate had slowed the long upper nets that the builder drives with drive-8
+buffers more than the extraction did. ``d4f08c0`` therefore balances again on the
+extraction in each repair round. Its first trial, on this routed layout with
+its extraction, added 27 buffers and brought the earliest register from 3.679
+to 3.934 ns against a latest of 4.470 ns.
+
+The first repair round of b11 then resized 94 drivers for slew and, with 11
+pins left over their limit, buffered on the placement estimate with the old
+40% slew margin, which on the 0.5 ns limit took every data net over 0.3 ns and
+touched 8,303 nets. We stopped b11 there. ``38583f3`` sets that margin to 15%.
+Build b12 (``219448c`` placement and tree, routed with the scripts of
+``38583f3``) carries both changes into its repair loop.
