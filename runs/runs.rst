@@ -303,3 +303,13 @@ made the run.
      - rtl passes at every job count
      - not judged
      - ``rtl_jobs.rst``
+   * - close_9
+     - placement of ``93a52f2``, tree and routing ``219448c``, repair loop ``38583f3`` (build b12)
+     - routed; repair loop running at this writing
+     - +0.031 (routed, before repair)
+     - not judged
+     - -0.023 at fast (routed, before repair)
+     - 0
+     - 0 (router)
+     - not judged
+     - ``close_9.rst``

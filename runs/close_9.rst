@@ -1,0 +1,65 @@
+Frozen layout with the 1.1 tree (close_9)
+=========================================
+
+Run ``close_9`` is ``make closed`` of build b12: the frozen RTL with the 1.1
+constraints and tree. Its synthesis and placement came from build b11 at
+``93a52f2`` (their inputs are the same at every later commit), its tree stage
+and routing ran at ``219448c``, and its repair loop at ``38583f3``, which
+added the skew balance on the extraction and the 15% slew margin. Everything
+ran at the flow's eight threads.
+
+Tree stage and routing
+----------------------
+
+The tree stage gave 0.424 ns of skew at slow on estimated wires after timing
+repair, which inserted 2,652 hold buffers (3,033 on release 1.0). Global
+routing ended with no overflow (Metal2 58.1%, Metal3 57.0%). Detailed routing
+finished with no violation.
+
+.. list-table:: Routed layout, sign-off's extraction, before repair
+   :header-rows: 1
+
+   * - Figure
+     - ``close_9``
+     - Release 1.0 (``baseline_1``)
+   * - Setup at slow (ns)
+     - +0.031
+     - -0.578
+   * - Hold at fast (ns)
+     - -0.023 (10 endpoints)
+     - -0.108
+   * - Data pins over the 0.5 ns transition limit
+     - 82
+     - no such limit
+   * - Register skew at slow, typical, fast (ns)
+     - 0.580, 0.344, 0.253
+     - 0.966, 0.577, 0.432
+   * - Insertion at slow, min to max (ns)
+     - 3.895 to 4.475
+     - 3.377 to 4.343
+   * - Port registers and reset synchronizers from the mean, slow (ns)
+     - 0.310
+     - 0.379
+   * - Worst tree net slew at slow (ns)
+     - 0.256
+     - 0.691
+   * - Tree nets over 0.30 ns at slow
+     - 0
+     - 22
+   * - SRAM lead at slow (ns)
+     - 1.899
+     - 1.311
+   * - Clock-pin slew at typical (ps)
+     - 135.6
+     - 242.8
+   * - Tree cells and area
+     - 4,696 cells, 70,125 um2
+     - 4,672 cells and 649 dummy loads, 117,872 um2
+   * - Tree wire (mm)
+     - 632.7
+     - 614.7
+
+The tree holds 2,577 drive-2, 379 drive-4 and 996 drive-8 buffers, 161 of the
+builder's delay buffers at drive 2 and 132 at drive 8, and the 414 clock gates.
+Skew grew by 0.16 ns from the tree stage to the routed layout, against 0.21 ns
+on b11, and every tree target of the specification already holds here.
