@@ -63,3 +63,26 @@ The tree holds 2,577 drive-2, 379 drive-4 and 996 drive-8 buffers, 161 of the
 builder's delay buffers at drive 2 and 132 at drive 8, and the 414 clock gates.
 Skew grew by 0.16 ns from the tree stage to the routed layout, against 0.21 ns
 on b11, and every tree target of the specification already holds here.
+
+Repair loop
+-----------
+
+Round 1 (``flow/eco_repair.tcl`` at ``38583f3``) on the routed layout's
+extraction:
+
+* 14 clock-pin buffers on register pins over 0.19 ns at slow, and no port
+  register moved up the tree;
+* the skew balance on the extraction added 22 buffers in three passes and
+  brought the earliest register from 3.895 to 3.996 ns against a latest of
+  4.535 ns;
+* setup repair left +0.280 ns on the extraction, and hold repair followed;
+* 19 pins were still over their limits after resizing, so the buffering on
+  the placement estimate ran, with the 15% margin, and 1,613 nets were
+  touched and routed again.
+
+Sign-off's timing of round 1 (``--only parasitics,slack,electrical,clocks``):
+setup +0.361 ns and hold +0.007 ns, every slack item passing in both modes at
+the three corners; register skew 0.534 ns by sign-off's clocks check, clock-pin
+slew 122.4 ps at typical, port registers 0.214 ns from the mean; 15 data pins
+still over 0.5 ns (worst ``_251507_/B``, 0.573 ns). Round 2 was running at this
+writing.

@@ -41,11 +41,14 @@ rebuilds the frozen layout with a new clock tree for power, then the ECO on it. 
   the clock arrival at both ends) and `make report-clock-tree`.
 
 The first 1.1 layout build (`93a52f2`) was stopped at global routing: a copy of the clock port's root buffer had
-split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window, build b11) reached
-0.584 ns of skew at its tree stage, and the third (`219448c`, 0.30 ns window, build b12), started from the same
-placement, 0.424 ns, with 13.8 mW in the clock network on estimated wires against 18.0 mW for release 1.0's tree
-stage (`runs/tree_1.rst`). Neither had finished its repair loop at this landing, so no 1.1 layout is signed off
-yet.
+split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window, build b11) was
+stopped in its first repair round, after its routed layout showed 0.790 ns of skew on the extraction and the
+repair's buffering on the estimate touched 8,303 nets (`runs/tree_1.rst`). The third, run `close_9` (build b12,
+0.30 ns window, repair loop at `38583f3`), reached 0.424 ns of skew at its tree stage and 0.580 ns on the routed
+layout's extraction, with every tree target met there; after its first repair round sign-off's timing gives
+setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round was
+running at this landing, so no 1.1 layout is signed off yet, and the ECO, the views and the one-go `make signoff`
+of 1.1 have not run.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
