@@ -72,9 +72,20 @@ proc routed_span {net} {
   return [list $low $high]
 }
 
+# Names carry on from earlier repair rounds, whose buffers and nets are in the database.
+proc routed_name {block} {
+  while {1} {
+    set name "clock_skew_routed_[incr ::routed_skew_nets]"
+    if {[$block findInst ${name}_0] eq "NULL" && [$block findNet ${name}_0_net] eq "NULL" && \
+        [$block findNet ${name}_input] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 proc routed_chain {block input stages x y} {
   set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set name "clock_skew_routed_[incr ::routed_skew_nets]"
+  set name [routed_name $block]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $master ${name}_$stage]
     $buffer setLocation [expr {round($x) + $stage * 2 * [$master getWidth]}] [expr {round($y)}]
@@ -98,7 +109,7 @@ proc routed_walk {block net floor latest step} {
   if {$stages >= 1 && $driver ne ""} {
     # The driver feeds the chain, and the chain's last stage takes over the net.
     lassign [[$driver getInst] getLocation] x y
-    set input [odb::dbNet_create $block "[$net getName]_skew_routed"]
+    set input [odb::dbNet_create $block "[routed_name $block]_input"]
     $input setSigType CLOCK
     $driver disconnect
     $driver connect $input
