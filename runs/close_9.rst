@@ -84,5 +84,12 @@ Sign-off's timing of round 1 (``--only parasitics,slack,electrical,clocks``):
 setup +0.361 ns and hold +0.007 ns, every slack item passing in both modes at
 the three corners; register skew 0.534 ns by sign-off's clocks check, clock-pin
 slew 122.4 ps at typical, port registers 0.214 ns from the mean; 15 data pins
-still over 0.5 ns (worst ``_251507_/B``, 0.573 ns). Round 2 was running at this
-writing.
+still over 0.5 ns (worst ``_251507_/B``, 0.573 ns).
+
+Round 2 stopped in the skew balance on the extraction (``invalid command name
+"NULL"``): the balance named its buffers and nets afresh in every round, and a
+name that round 1 had taken could not be created again. ``29346f5`` carries the
+names on, and a trial on the routed layout, with two balances in one session,
+added 12 and then 28 buffers without a clash. ``make closed`` of b12 was started
+again at ``29346f5``; the routed stage stood by its stamp, so the repair loop
+runs again from round 0. It was running at this writing.

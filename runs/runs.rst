@@ -305,7 +305,7 @@ made the run.
      - ``rtl_jobs.rst``
    * - close_9
      - placement of ``93a52f2``, tree and routing ``219448c``, repair loop ``38583f3`` (build b12)
-     - routed; repair loop running at this writing
+     - routed; first repair round, second stopped on a name clash, loop running again at ``29346f5``
      - +0.031 (routed, before repair)
      - not judged
      - -0.023 at fast (routed, before repair)

@@ -46,9 +46,10 @@ stopped in its first repair round, after its routed layout showed 0.790 ns of sk
 repair's buffering on the estimate touched 8,303 nets (`runs/tree_1.rst`). The third, run `close_9` (build b12,
 0.30 ns window, repair loop at `38583f3`), reached 0.424 ns of skew at its tree stage and 0.580 ns on the routed
 layout's extraction, with every tree target met there; after its first repair round sign-off's timing gives
-setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round was
-running at this landing, so no 1.1 layout is signed off yet, and the ECO, the views and the one-go `make signoff`
-of 1.1 have not run.
+setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round
+stopped on a name clash in the new skew balance; with that mended (`29346f5`) the repair loop was running again
+from round 0 at this landing. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
+signoff` of 1.1 have not run.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
