@@ -59,6 +59,37 @@ finished with no violation.
      - 632.7
      - 614.7
 
+Power of the routed layout, before repair, by the power split of
+``scripts/check_idle_power.py`` on sign-off's typical extraction (the same tool,
+window and extraction as the baseline):
+
+.. list-table:: Workload power at typical (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Clock network
+     - Registers
+     - Combinational
+     - Standard cells
+     - Idle against workload
+   * - ``close_9`` routed, before repair
+     - 13.658
+     - 20.846
+     - 16.910
+     - 51.414
+     - 7.89%
+   * - ``close_8`` final (``baseline_1``)
+     - 18.090
+     - 21.358
+     - 15.045
+     - 54.493
+     - 8.27%
+
+The clock network is 24.5% below the baseline. Combinational power rose by
+1.9 mW with the buffers that the 0.5 ns transition limit added. These are
+figures of the routed layout; the final layout's, after the repair loop, are
+the ones that judge 1.1.
+
 The tree holds 2,577 drive-2, 379 drive-4 and 996 drive-8 buffers, 161 of the
 builder's delay buffers at drive 2 and 132 at drive 8, and the 414 clock gates.
 Skew grew by 0.16 ns from the tree stage to the routed layout, against 0.21 ns

@@ -45,7 +45,8 @@ split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 
 stopped in its first repair round, after its routed layout showed 0.790 ns of skew on the extraction and the
 repair's buffering on the estimate touched 8,303 nets (`runs/tree_1.rst`). The third, run `close_9` (build b12,
 0.30 ns window, repair loop at `38583f3`), reached 0.424 ns of skew at its tree stage and 0.580 ns on the routed
-layout's extraction, with every tree target met there; after its first repair round sign-off's timing gives
+layout's extraction, with every tree target met there and 13.658 mW in the clock network at typical (24.5%
+below `close_8`'s 18.090 mW; 51.414 mW of standard cells against 54.493); after its first repair round sign-off's timing gives
 setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round
 stopped on a name clash in the new skew balance; with that mended (`29346f5`) the repair loop was running again
 from round 0 at this landing. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
