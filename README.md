@@ -106,9 +106,10 @@ Closed:
 - Bit-exact reference model with a floating-point twin (`model/`).
 - Full RTL with all nine SRAMs and `MAC_COLUMNS` = 4, frozen, with unit clock gates above the register-bank gates.
 - Self-checking bench of eleven runs, coverage and mutants, in CI.
-- The clock tree to a budget derived in the specification (Clock tree): drive-8 buffers every 400 um, no tree
-  net over eight sinks, the tree builder's delay chains shortened by hand where they overshoot
-  (`flow/clock_repair.tcl`, `flow/clock_balance.tcl`), and the SRAM clock gates on an early branch of their own.
+- Release 1.0's clock tree: drive-8 buffers every 400 um, no tree net over eight sinks, the tree builder's delay
+  chains shortened by hand where they overshoot (`flow/clock_repair.tcl`, `flow/clock_balance.tcl`), and the SRAM
+  clock gates on an early branch of their own. The specification's Clock tree section now gives the 1.1 plan,
+  which builds on these steps.
 - The post-route repair as a loop on sign-off's extraction (`flow/close_loop.sh`, `flow/eco_repair.tcl`): setup is
   repaired on the extraction alone, read again after each resizing pass; buffering on the placement estimate runs
   only for misses left on the extraction; register clock pins over the tree's slew budget get a buffer, and a late
