@@ -124,3 +124,95 @@ names on, and a trial on the routed layout, with two balances in one session,
 added 12 and then 28 buffers without a clash. ``make closed`` of b12 was started
 again at ``29346f5``; the routed stage stood by its stamp, so the repair loop
 runs again from round 0. It was running at this writing.
+
+After round 1
+-------------
+
+The layout after round 1, measured on the extraction that sign-off's timing of
+round 1 made, meets every tree target and both power targets; only the 15 data
+pins over the transition limit keep the loop going.
+
+.. list-table:: After round 1 against the baseline
+   :header-rows: 1
+
+   * - Figure
+     - ``close_9`` after round 1
+     - ``close_8`` final
+   * - Register skew at slow, typical, fast (ns)
+     - 0.561, 0.336, 0.236
+     - 1.244, 0.759, 0.543
+   * - Insertion at slow, min to max (ns)
+     - 4.004 to 4.565
+     - 3.378 to 4.623
+   * - Port registers and reset synchronizers from the mean, slow (ns)
+     - 0.224
+     - 0.579
+   * - Worst tree net slew at slow (ns)
+     - 0.256
+     - 0.692
+   * - SRAM lead at slow (ns)
+     - 1.926
+     - 1.313
+   * - Clock network at typical, workload (mW)
+     - 13.793 (23.8% below)
+     - 18.090
+   * - Standard cells at typical, workload (mW)
+     - 51.578
+     - 54.493
+   * - Idle against workload
+     - 7.95%
+     - 8.27%
+
+Ten worst paths after round 1, on that extraction::
+
+    WORST SETUP PATHS, mode func, corner slow (slow_1p08V_125C)
+    clocks      propagated, 10 worst endpoints, one path each
+
+    rank    slack  startpoint, endpoint below                                                 launch  capture     skew
+             (ns)                                                                               (ns)     (ns)     (ns)
+       1    0.361  roi_ready                                                                    port    3.847        -
+                   u_roi_gen.roi_data[16]$_DFFE_PP_/D
+       2    0.448  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.748   -0.709
+                   u_seed_stage.head_word[53]$_DFFE_PP_/D
+       3    0.461  u_core_reset.second_stage$_DFF_PN0_/Q                                       4.354    1.357   -2.997
+                   u_hit_buffer.u_unit_gate.u_cell/GATE
+       4    0.469  roi_ready                                                                    port    3.855        -
+                   u_roi_gen.roi_data[26]$_DFFE_PP_/D
+       5    0.475  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.730   -0.727
+                   u_seed_stage.head_word[52]$_DFFE_PP_/D
+       6    0.491  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.730   -0.727
+                   u_seed_stage.head_word[54]$_DFFE_PP_/D
+       7    0.492  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.727   -0.730
+                   u_seed_stage.head_word[50]$_DFFE_PP_/D
+       8    0.496  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.730   -0.727
+                   u_seed_stage.head_word[51]$_DFFE_PP_/D
+       9    0.499  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.729   -0.728
+                   u_seed_stage.head_word[48]$_DFFE_PP_/D
+      10    0.503  u_seed_stage.head_word[58]$_DFFE_PP_/Q                                      4.457    3.749   -0.708
+                   u_seed_stage.head_word[56]$_DFFE_PP_/D
+
+    WORST HOLD PATHS, mode func, corner fast (fast_1p32V_m40C)
+    clocks      propagated, 10 worst endpoints, one path each
+
+    rank    slack  startpoint, endpoint below                                                 launch  capture     skew
+             (ns)                                                                               (ns)     (ns)     (ns)
+       1    0.007  u_roi_gen.pixel_row_scale[5]$_DFF_P_/Q                                      1.530    1.815    0.285
+                   u_update_engine.g_context[1].g_word[45].value[1]$_DFF_P_/SCD
+       2    0.014  u_roi_gen.roi_data[18]$_DFFE_PP_/Q                                          1.599    1.828    0.229
+                   u_update_engine.g_context[7].g_word[45].value[7]$_DFF_P_/SCD
+       3    0.014  u_update_engine.swapped_select[25]$_DFF_PN0_/Q                              1.570    1.869    0.299
+                   u_update_engine.g_context[1].g_word[19].value[4]$_DFF_P_/SCD
+       4    0.015  u_update_engine.swapped_select[40]$_DFF_PN0_/Q                              1.579    1.848    0.269
+                   u_update_engine.g_context[5].g_word[19].value[14]$_DFF_P_/SCD
+       5    0.015  u_roi_gen.pixel_tag[3]$_DFFE_PP_/Q                                          1.602    1.824    0.222
+                   u_update_engine.g_context[3].g_word[46].value[4]$_DFF_P_/SCD
+       6    0.016  u_update_engine.fetch_valid[2]$_DFF_PN0_/Q                                  1.531    1.876    0.345
+                   u_update_engine.unit_busy$_DFF_PN1_/D
+       7    0.018  u_update_engine.swapped_select[26]$_DFF_PN0_/Q                              1.569    1.874    0.305
+                   u_update_engine.g_context[4].g_word[17].value[5]$_DFF_P_/SCD
+       8    0.020  u_update_engine.g_context[5].g_word[21].value[2]$_DFF_P_/Q                  1.613    1.873    0.260
+                   u_seed_stage.unit_busy$_DFF_PN1_/SCD
+       9    0.022  u_roi_gen.pixel_row_scale[14]$_DFF_P_/Q                                     1.529    1.819    0.290
+                   u_update_engine.g_context[4].g_word[46].value[11]$_DFF_P_/SCD
+      10    0.023  u_roi_gen.roi_data[12]$_DFFE_PP_/Q                                          1.599    1.822    0.223
+                   u_update_engine.g_context[0].g_word[45].value[7]$_DFF_P_/SCD

@@ -48,8 +48,11 @@ repair's buffering on the estimate touched 8,303 nets (`runs/tree_1.rst`). The t
 layout's extraction, with every tree target met there and 13.658 mW in the clock network at typical (24.5%
 below `close_8`'s 18.090 mW; 51.414 mW of standard cells against 54.493); after its first repair round sign-off's timing gives
 setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round
-stopped on a name clash in the new skew balance; with that mended (`29346f5`) the repair loop was running again
-from round 0 at this landing. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
+stopped on a name clash in the new skew balance; with that mended (`29346f5`) the repair loop ran again from round
+0, round 1 repeating exactly. After round 1 every tree target and both power targets hold: skew 0.561 ns at slow,
+no tree net over 0.30 ns, port registers and reset synchronizers within 0.224 ns, SRAM lead 1.926 ns, clock
+network 13.793 mW (23.8% below `close_8`) and standard cells 51.578 mW at typical; only 15 data pins over the
+0.5 ns limit keep the loop going, and round 2 was running at this landing. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
 signoff` of 1.1 have not run.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
