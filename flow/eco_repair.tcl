@@ -358,6 +358,35 @@ proc stronger_master {name} {
   return ""
 }
 
+# A driver with no stronger size (sg13g2_o21ai_1, for one) gets a drive-4 buffer beside it that takes over its
+# loads: on close_9 fifteen such pins stayed over the 0.5 ns limit through two rounds, since neither upsizing nor
+# the buffering on the placement estimate, where they read under the limit, touched them.
+proc limit_buffer {driver} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $driver]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  if {$net eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  set name "limit_buffer_[incr ::limit_buffers]"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name "limit_buffer_[incr ::limit_buffers]"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  return 1
+}
+
+set ::limit_buffers 0
+set buffered_nets {}
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
   if {$round > 0} {
@@ -368,12 +397,17 @@ for {set round 0} {$round < 3} {incr round} {
     if {$pin eq ""} {
       continue
     }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set master [stronger_master [get_property $inst ref_name]]
       if {$master ne ""} {
         puts "limit repair: [get_full_name $inst] [get_property $inst ref_name] -> $master for $name"
         replace_cell $inst $master
+        incr resized
+      } elseif {$net_name ni $buffered_nets && [limit_buffer $driver]} {
+        puts "limit repair: [get_full_name $inst] [get_property $inst ref_name] buffered for $name"
+        lappend buffered_nets $net_name
         incr resized
       }
     }
@@ -382,6 +416,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+global_connect
 report_check_types -max_slew -max_capacitance -violators
 
 # BUFFERING ON THE PLACEMENT ESTIMATE

@@ -216,3 +216,23 @@ Ten worst paths after round 1, on that extraction::
                    u_update_engine.g_context[4].g_word[46].value[11]$_DFF_P_/SCD
       10    0.023  u_roi_gen.roi_data[12]$_DFFE_PP_/Q                                          1.599    1.822    0.223
                    u_update_engine.g_context[0].g_word[45].value[7]$_DFF_P_/SCD
+
+Round 2 and the pins that do not move
+-------------------------------------
+
+Round 2 added 6 buffers in the skew balance, left setup at +0.333 ns on the
+extraction, and buffered on the estimate for 11 pins, touching 174 nets.
+Sign-off's timing of round 2 gives setup +0.433 ns and hold +0.028 ns with every
+slack item passing, and the clocks check passes, but the same 15 data pins are
+over 0.5 ns as after round 1, the worst unchanged (``_251507_/B``, 0.573 ns,
+driven by ``_251499_``, an ``sg13g2_o21ai_1`` 112 um away). Their drivers have
+no stronger size, and on the placement estimate the nets read under the
+buffering's target, so neither step of the limit repair touched them, and a
+third round would repeat the second.
+
+The limit repair now buffers such a driver: a drive-4 buffer beside it takes
+over its loads (``flow/eco_repair.tcl`` at the commit after ``a448cd0``). On
+round 2's layout, ``_251507_/B`` then reads 0.064 ns on the estimate, driven by
+the new buffer. The loop of b12 was left to run its third round with the old
+script, which cannot mend these pins; ``close_9`` has to run its repair loop
+again with the mended script, and is not signed off.

@@ -52,7 +52,9 @@ stopped on a name clash in the new skew balance; with that mended (`29346f5`) th
 0, round 1 repeating exactly. After round 1 every tree target and both power targets hold: skew 0.561 ns at slow,
 no tree net over 0.30 ns, port registers and reset synchronizers within 0.224 ns, SRAM lead 1.926 ns, clock
 network 13.793 mW (23.8% below `close_8`) and standard cells 51.578 mW at typical; only 15 data pins over the
-0.5 ns limit keep the loop going, and round 2 was running at this landing. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
+0.5 ns limit keep the loop going. Round 2 (setup +0.433 ns, hold +0.028 ns) left the same 15 pins: their drivers
+have no stronger size and read under the limit on the placement estimate. The limit repair now puts a drive-4
+buffer beside such a driver; `close_9`'s repair loop has to run again with it. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
 signoff` of 1.1 have not run.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
