@@ -231,7 +231,7 @@ buffering's target, so neither step of the limit repair touched them, and a
 third round would repeat the second.
 
 The limit repair now buffers such a driver: a drive-4 buffer beside it takes
-over its loads (``flow/eco_repair.tcl`` at the commit after ``a448cd0``). On
+over its loads (``flow/eco_repair.tcl`` at ``74e18a4``). On
 round 2's layout, ``_251507_/B`` then reads 0.064 ns on the estimate, driven by
 the new buffer. The loop of b12 was left to run its third round with the old
 script, which cannot mend these pins; ``close_9`` has to run its repair loop
