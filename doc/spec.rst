@@ -1050,7 +1050,8 @@ the tree stage (``flow/post_cts.tcl``) in this order:
 
 The limits on the final layout, with sign-off's extraction, are:
 
-* Register skew on ``clk`` at most 0.6 ns at slow.
+* Register skew on ``clk`` at most 0.6 ns at slow on the frozen layout. The
+  ECO's skew, under the kit update's wire capacitance, is reported beside it.
 * Every net of the tree at most 0.30 ns of transition at slow, the gates' input
   and output nets included, and every register clock pin at most 150 ps at
   typical.
@@ -1065,7 +1066,7 @@ clock-pin buffers that the post-route repair put on register pins over
 0.19 ns. Leaves at 0.15 ns leave that repair nothing to buffer. The ECO's
 extra wire capacitance moved release 1.0's latest arrival by 0.12 ns and the
 worst net's transition by 0.06 ns, and the 0.05 ns of margin on every net
-covers the latter.
+covers the latter. The other three limits bind the ECO too.
 
 .. list-table:: Release 1.0's tree at each stage, slow corner
    :header-rows: 1

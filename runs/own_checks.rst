@@ -36,7 +36,11 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
    * - ``scripts/check_clock_tree.tcl``
      - a placed database before the clock tree
      - SRAM early skew -10.49 ns against 1.0 ns, FAIL. An unreadable SPEF also
-       fails.
+       fails. With the 1.1 limits, the final layout of ``close_8`` fails on
+       skew (1.244 ns against 0.6), tree slew (0.692 ns against 0.30) and the
+       reset synchronizer's offset (0.579 ns against 0.5). ``CHECK_SKEW_LIMIT=x``
+       fails with ``not a number or -``, and the ECO ``eco_2`` held to 0.6 ns
+       fails at 0.601 ns.
    * - ``scripts/check_tm2_spacing.py``
      - ``tests/faults/tm2_lines.py``: two 10 um TopMetal2 straps 3 um apart
        over 200 um

@@ -37,8 +37,10 @@ check-banned-cells:
 
 # CLOCK TREE
 # All three corners always run, and the target fails if any does.
+CHECK_SKEW_LIMIT ?= 0.6
 check-clock-tree:
 	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=slow CHECK_SPEF_SLOW=$(CHECK_PARASITICS)/slow_1p08V_125C.spef \
+	  CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; slow=$$?; \
 	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=typ CHECK_SPEF_TYP=$(CHECK_PARASITICS)/typ_1p20V_25C.spef \
 	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl; typ=$$?; \

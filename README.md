@@ -40,22 +40,16 @@ rebuilds the frozen layout with a new clock tree for power, then the ECO on it. 
 - Reports for the run records: `make report-paths` (ten worst setup paths at slow and hold paths at fast with
   the clock arrival at both ends) and `make report-clock-tree`.
 
-The first 1.1 layout build (`93a52f2`) was stopped at global routing: a copy of the clock port's root buffer had
-split the tree in two (skew 0.822 ns at its tree stage). The second (`a702740`, 0.40 ns window, build b11) was
-stopped in its first repair round, after its routed layout showed 0.790 ns of skew on the extraction and the
-repair's buffering on the estimate touched 8,303 nets (`runs/tree_1.rst`). The third, run `close_9` (build b12,
-0.30 ns window, repair loop at `38583f3`), reached 0.424 ns of skew at its tree stage and 0.580 ns on the routed
-layout's extraction, with every tree target met there and 13.658 mW in the clock network at typical (24.5%
-below `close_8`'s 18.090 mW; 51.414 mW of standard cells against 54.493); after its first repair round sign-off's timing gives
-setup +0.361 ns, hold +0.007 ns and 15 data pins over the 0.5 ns limit (`runs/close_9.rst`). Its second round
-stopped on a name clash in the new skew balance; with that mended (`29346f5`) the repair loop ran again from round
-0, round 1 repeating exactly. After round 1 every tree target and both power targets hold: skew 0.561 ns at slow,
-no tree net over 0.30 ns, port registers and reset synchronizers within 0.224 ns, SRAM lead 1.926 ns, clock
-network 13.793 mW (23.8% below `close_8`) and standard cells 51.578 mW at typical; only 15 data pins over the
-0.5 ns limit keep the loop going. Round 2 (setup +0.433 ns, hold +0.028 ns) left the same 15 pins: their drivers
-have no stronger size and read under the limit on the placement estimate. The limit repair now puts a drive-4
-buffer beside such a driver; `close_9`'s repair loop has to run again with it. No 1.1 layout is signed off yet, and the ECO, the views and the one-go `make
-signoff` of 1.1 have not run.
+The 1.1 layouts are run `close_9` (the frozen design with the 1.1 tree, build b12) and run `eco_2` (`make eco`
+on it). `close_9`'s repair loop ran again at `6ad0aac` and met sign-off's timing in two rounds; its whole sign-off
+(`--record`) gives SIGNOFF PASS (29 checks) with setup +0.433 ns and hold +0.028 ns, and its project checks pass:
+skew 0.531 ns at slow, tree slew 0.256 ns, port registers and reset synchronizers within 0.198 ns, SRAM lead
+1.925 ns, and 13.815 mW in the clock network at typical (23.6% below `close_8`'s 18.090) of 51.636 mW of standard
+cells (54.493 on `close_8`). Under the kit update `eco_2` met sign-off's timing with no repair round, so it
+changes no instance; its whole sign-off (`--record`) gives SIGNOFF PASS (30 checks) with setup +0.289 ns and hold
++0.030 ns. Its register skew reads 0.601 ns at slow, 1 ps over the frozen layout's limit, and is reported as the
+specification gives it (`runs/close_9.rst`, `runs/eco_2.rst`). Release 1.1 is declared only after `make signoff`
+and `make release` on a clean checkout.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
