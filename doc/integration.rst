@@ -10,15 +10,16 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
 
 These notes give what the chip needs to place, power, clock, reset and test the
 block. What is seen at the ports and registers is given in *Drawknife-KF
-interface*. The frozen design is signed off on run ``close_8`` and the
-kit-update ECO on run ``eco_1`` (SIGNOFF PASS each; the ECO's in its release
-run). The ECO is the layout to integrate: it is timed with the updated
-kit's wire capacitance. Every figure below names the run it comes from:
-``route_3`` and ``close_3`` (the first routed layout, before and after
-post-route repair), ``route_5`` (the budgeted clock tree), ``close_8`` (the
-signed-off frozen layout) and ``eco_1`` (the ECO on it), all recorded with the
-project's runs. Timing of both
-modes at three corners and static IR drop at three corners are tabled in
+interface*. Release 1.1 signs off the frozen design on run ``close_9`` and
+the kit-update ECO on run ``eco_2`` (SIGNOFF PASS each). The ECO is the
+layout to integrate: it is timed with the updated kit's wire capacitance.
+Release 1.0's layouts, ``close_8`` and ``eco_1``, carry an older clock tree,
+and the figures that differ for the chip are listed under Changes against
+release 1.0. Every figure below names the run it comes from: ``route_3`` and
+``close_3`` (the first routed layout, before and after post-route repair),
+``close_9`` and ``eco_2`` (release 1.1), and ``close_8`` and ``eco_1``
+(release 1.0), all recorded with the project's runs. Timing of both modes at
+three corners and static IR drop at three corners are tabled in
 *Drawknife-KF sign-off timing and IR tables*.
 
 Layers and keep-out
@@ -26,8 +27,9 @@ Layers and keep-out
 
 * Metal1 to TopMetal1 over the block belong to the block. The chip routes
   nothing over it below TopMetal2.
-* Nothing of the block is drawn on TopMetal2 (no shape in the final layout of
-  ``close_3``). The chip may strap and route TopMetal2 anywhere over the block.
+* Nothing of the block is drawn on TopMetal2 (no shape in the final layouts of
+  ``close_3`` and ``close_9``). The chip may strap and route TopMetal2 anywhere
+  over the block.
 * The kit's rule TM2.bR applies to the chip's TopMetal2 over the block, straps
   and rings included: two lines keep 5 um apart where one is wider than 5 um
   and they run side by side for more than 50 um.
@@ -94,17 +96,17 @@ analysis with feeds at a 200 um pitch.
      - Value
      - Run
    * - Static IR drop, worse rail, typical corner
-     - 0.17% (2.08 mV); ECO 0.18% (2.12 mV)
-     - ``close_8``, ``eco_1``
+     - 0.17% (2.08 mV); ECO 0.18% (2.15 mV)
+     - ``close_9``, ``eco_2``
    * - Static IR drop, worse rail, slow and fast corners
-     - 0.18% (1.89 mV) and 0.17% (2.30 mV); ECO 0.18% (1.93 mV) and 0.18% (2.34 mV)
-     - ``close_8``, ``eco_1``
+     - 0.18% (1.95 mV) and 0.17% (2.26 mV); ECO 0.19% (2.01 mV) and 0.18% (2.32 mV)
+     - ``close_9``, ``eco_2``
    * - Power of the workload run, typical, slow and fast corners
-     - 53.8, 45.3 and 65.1 mW; ECO 55.1, 46.4 and 66.4 mW
-     - ``close_8``, ``eco_1``
+     - 51.0, 43.2 and 61.5 mW; ECO 52.2, 44.2 and 62.8 mW
+     - ``close_9``, ``eco_2``
    * - Standard-cell power, idle against full load, typical
-     - 4.51 mW, 8.27% of full load; ECO 4.62 mW, 8.30%
-     - ``close_8``, ``eco_1``
+     - 4.10 mW, 7.95% of full load; ECO 4.24 mW, 8.02%
+     - ``close_9``, ``eco_2``
 
 IR budget
 ~~~~~~~~~
@@ -136,75 +138,72 @@ arrival.
 
    * - Pin
      - Corner
-     - Earliest, ``close_8``
-     - Mean, ``close_8``
-     - Latest, ``close_8``
-     - Earliest, ECO ``eco_1``
-     - Mean, ECO ``eco_1``
-     - Latest, ECO ``eco_1``
+     - Earliest, ``close_9``
+     - Mean, ``close_9``
+     - Latest, ``close_9``
+     - Earliest, ECO ``eco_2``
+     - Mean, ECO ``eco_2``
+     - Latest, ECO ``eco_2``
    * - ``clk``
      - slow
-     - 3.378
-     - 3.914
-     - 4.623
-     - 3.523
-     - 4.052
-     - 4.739
+     - 4.026
+     - 4.281
+     - 4.557
+     - 4.115
+     - 4.392
+     - 4.716
    * - ``clk``
      - typical
-     - 2.092
-     - 2.418
-     - 2.851
-     - 2.178
-     - 2.498
+     - 2.510
+     - 2.667
+     - 2.825
+     - 2.565
+     - 2.733
      - 2.919
    * - ``clk``
      - fast
-     - 1.349
-     - 1.573
-     - 1.891
-     - 1.399
-     - 1.620
-     - 1.931
+     - 1.669
+     - 1.771
+     - 1.878
+     - 1.712
+     - 1.810
+     - 1.917
    * - ``reg_clk``
      - slow
-     - 0.597
-     - 0.605
-     - 0.613
-     - 0.616
-     - 0.625
-     - 0.632
+     - 0.501
+     - 0.515
+     - 0.526
+     - 0.512
+     - 0.527
+     - 0.539
    * - ``reg_clk``
      - typical
-     - 0.371
-     - 0.376
-     - 0.381
-     - 0.382
-     - 0.387
-     - 0.393
+     - 0.314
+     - 0.322
+     - 0.330
+     - 0.320
+     - 0.329
+     - 0.338
    * - ``reg_clk``
      - fast
-     - 0.238
-     - 0.241
-     - 0.246
-     - 0.244
-     - 0.247
-     - 0.251
+     - 0.208
+     - 0.214
+     - 0.221
+     - 0.212
+     - 0.218
+     - 0.225
 
-The figures are those of the signed-off layouts, runs ``close_8`` and
-``eco_1``, each with sign-off's extraction (the ECO's with the updated kit's
+The figures are those of the signed-off layouts, runs ``close_9`` and
+``eco_2``, each with sign-off's extraction (the ECO's with the updated kit's
 rules), from ``scripts/check_clock_tree.tcl``. The ECO's wire capacitance
-puts about 0.14 ns on the mean ``clk`` arrival at slow. The post-route
-repair adds buffers only at register clock pins whose slew is over the tree's
-budget and moves those of late port registers up the tree; the tree above them
-is the one built at the tree stage. The SRAM clock pins hang on an early branch
-of the ``clk`` tree and are left out of the table. Sign-off finds the registers
-on port paths within 0.345 ns of the mean at slow, 0.220 ns at typical and
-0.187 ns at fast (``seed_ready`` the latest at each); on the ECO within
-0.311, 0.200 and 0.173 ns. The project's script
-counts the reset synchronizers' first stages too, whose input is the
-asynchronous reset: ``u_core_reset.first_stage`` is 0.579 ns after the mean
-at slow (0.551 ns on the ECO).
+puts about 0.11 ns on the mean ``clk`` arrival at slow. The SRAM clock pins
+hang on an early branch of the ``clk`` tree and are left out of the table;
+they lead the registers that drive them by at least 1.925 ns at slow. Sign-off
+finds the registers on port paths within 0.188 ns of the mean at slow,
+0.116 ns at typical and 0.098 ns at fast (``seed_ready`` the latest at each);
+on the ECO within 0.172, 0.099 and 0.088 ns (``hit_ready`` the latest at slow). The project's script counts the
+reset synchronizers' first stages too, whose input is the asynchronous reset,
+and finds every one within 0.198 ns of the mean at slow (0.201 ns on the ECO).
 
 Port budgets
 ------------
@@ -354,6 +353,52 @@ gate. The chains never cross between the clocks, so the two clocks need no
 alignment. The project's shift simulation on the routed netlist of ``close_3``
 passes all nine chains. Only functional mode and scan shift are constrained,
 and capture is not timed.
+
+Changes against release 1.0
+---------------------------
+
+Release 1.1 keeps the RTL, the ports, the pin order, the outline, the supply
+pins and the port budgets of release 1.0, and rebuilds the layout with a new
+clock tree. For the chip:
+
+* The mean ``clk`` arrival at the registers moves later and the spread
+  narrows, so the chip's tree must balance the clock pin to the new insertion.
+  The views of release 1.0 must not be mixed with the 1.1 layout.
+* Both modes' constraints now set a maximum transition of 0.5 ns on data and
+  0.30 ns on clock paths (*Drawknife-KF specification*, Maximum transition),
+  and the chip's drivers must meet them at the block's inputs.
+* Power at the workload is about 5% lower, and the idle share is lower too.
+* The scan chains keep their lengths, but their order follows the new
+  placement. Test patterns must be built from the chain order of the 1.1
+  layout (``scan_chains.txt`` in its reports).
+
+.. list-table:: Figures that changed, slow corner unless given
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, ``close_8`` / ``eco_1``
+     - Release 1.1, ``close_9`` / ``eco_2``
+   * - ``clk`` arrival at the registers, earliest to latest (ns)
+     - 3.378 to 4.623 / 3.523 to 4.739
+     - 4.026 to 4.557 / 4.115 to 4.716
+   * - ``clk`` mean arrival at slow, typical, fast (ns)
+     - 3.914, 2.418, 1.573 / 4.052, 2.498, 1.620
+     - 4.281, 2.667, 1.771 / 4.392, 2.733, 1.810
+   * - ``reg_clk`` mean arrival at slow, typical, fast (ns)
+     - 0.605, 0.376, 0.241 / 0.625, 0.387, 0.247
+     - 0.515, 0.322, 0.214 / 0.527, 0.329, 0.218
+   * - Port registers from the mean, sign-off (ns)
+     - 0.345 / 0.311
+     - 0.188 / 0.172
+   * - Workload power at typical, sign-off (mW)
+     - 53.8 / 55.1
+     - 51.0 / 52.2
+   * - Idle against workload, standard cells, typical
+     - 8.27% / 8.30%
+     - 7.95% / 8.02%
+   * - Setup and hold slack, worst (ns)
+     - +0.253, +0.021 / +0.124, +0.051
+     - +0.433, +0.028 / +0.289, +0.030
 
 Pin order
 ---------

@@ -123,7 +123,7 @@ name that round 1 had taken could not be created again. ``29346f5`` carries the
 names on, and a trial on the routed layout, with two balances in one session,
 added 12 and then 28 buffers without a clash. ``make closed`` of b12 was started
 again at ``29346f5``; the routed stage stood by its stamp, so the repair loop
-runs again from round 0. It was running at this writing.
+ran again from round 0.
 
 After round 1
 -------------
@@ -234,5 +234,180 @@ The limit repair now buffers such a driver: a drive-4 buffer beside it takes
 over its loads (``flow/eco_repair.tcl`` at ``74e18a4``). On
 round 2's layout, ``_251507_/B`` then reads 0.064 ns on the estimate, driven by
 the new buffer. The loop of b12 was left to run its third round with the old
-script, which cannot mend these pins; ``close_9`` has to run its repair loop
-again with the mended script, and is not signed off.
+script, which could not mend these pins, and that third round's layout was
+dropped.
+
+Repair loop at ``6ad0aac``
+--------------------------
+
+``make closed`` of b12 ran again at ``6ad0aac`` with the routed stage standing
+by its stamp (1 h 21 min, peak 18.3 GB). The loop met sign-off's timing in two
+rounds.
+
+* Round 1: 14 clock-pin buffers, the skew balance on the extraction added 22
+  buffers (earliest register 3.895 to 3.996 ns against 4.535 ns), setup
+  repair left +0.280 ns on the extraction, and 261 hold buffers went in. The
+  limit repair buffered 84 drivers with no stronger size and resized 125,
+  so no pin was left over its limit on the extraction and no buffering on
+  the estimate ran. 1,863 nets were routed again. Sign-off's timing of
+  round 1 gave setup +0.361 ns, hold +0.009 ns and 2 pins over 0.5 ns (a
+  register-bank gate's enable net, 0.540 ns, driven by an
+  ``sg13g2_nor2_1``).
+* Round 2: no clock-pin buffer, 11 skew-balance buffers, 47 hold buffers,
+  and the limit repair resized 3 drivers and buffered 3; 183 nets were routed
+  again. Sign-off's timing gave setup +0.433 ns and hold +0.028 ns with
+  every slack, electrical and clocks item passing::
+
+    PASS  electrical   19 of 19 items passed, 217 s
+    PASS  parasitics   3 of 3 items passed, 221 s
+    PASS  slack        39 of 39 items passed, 222 s
+    PASS  clocks       16 of 16 items passed, 480 s
+    repair status: met
+    post-route repair: 2 rounds, last timing in .../close/timing_2
+
+Sign-off
+--------
+
+The whole sign-off of the final layout (``signoff run
+signoff/drawknife_kf.toml -j 8 --record``, 21 min 54 s) gives::
+
+    SIGNOFF PASS drawknife_kf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check was not applicable because that run wrote
+``runs/signoff.csv``. Setup is +0.433 ns at slow (+2.023 typical, +2.935
+fast), hold +0.028 ns at fast (+0.084 typical, +0.154 slow), workload power
+51.04 mW at typical, static IR drop 0.174% on ``VDD`` and 0.152% on ``VSS``,
+the worst data pin 0.455 ns against 0.5, and the worst clock pin 122.4 ps at
+typical. The rtl check passed at eight jobs (14,033 of 14,042 registers
+proved, all 1,402 macro inputs). The project's checks all pass
+(``make check-project``, 14 min).
+
+Final layout against the baseline
+---------------------------------
+
+Measured on sign-off's extraction of the final layout by
+``scripts/check_clock_tree.tcl``, ``scripts/report_clock_tree.tcl`` and the
+power split of ``scripts/check_idle_power.py``:
+
+.. list-table:: ``close_9`` final against ``close_8`` final
+   :header-rows: 1
+
+   * - Figure
+     - ``close_9``
+     - ``close_8`` (``baseline_1``)
+     - Limit
+   * - Register skew at slow, typical, fast (ns)
+     - 0.531, 0.315, 0.209
+     - 1.244, 0.759, 0.543
+     - 0.6 at slow
+   * - Insertion at slow, min to max (ns)
+     - 4.026 to 4.557
+     - 3.378 to 4.623
+     - reported
+   * - Port registers and reset synchronizers from the mean (ns)
+     - 0.198 slow, 0.122 typical, 0.103 fast
+     - 0.579 at slow
+     - 0.5
+   * - Worst tree net slew (ns)
+     - 0.256 slow, 0.166 typical, 0.116 fast
+     - 0.692 at slow
+     - 0.30
+   * - Tree nets over 0.30 ns at slow
+     - 0 of 4,745
+     - 23
+     - 0
+   * - Clock-pin slew at typical (ps, sign-off)
+     - 122.4
+     - 117.7
+     - 150
+   * - SRAM lead at slow (ns)
+     - 1.925
+     - 1.313
+     - 1.0
+   * - Tree cells and area
+     - 4,743 cells with the 414 gates, 70,780 um2
+     - 4,672 cells with the gates and 622 dummy loads, 118,413 um2
+     - reported
+   * - Tree wire (mm)
+     - 634.1
+     - 616.3
+     - reported
+   * - Hold buffers
+     - 3,675 (1.37% of cell area)
+     - 4,852 (1.85%)
+     - 8%
+   * - Clock network, workload, typical (mW)
+     - 13.815 (23.6% below)
+     - 18.090
+     - 15.38 (15% below)
+   * - Registers, workload, typical (mW)
+     - 20.841
+     - 21.358
+     - reported
+   * - Combinational, workload, typical (mW)
+     - 16.981
+     - 15.045
+     - reported
+   * - Standard cells, workload, typical (mW)
+     - 51.636
+     - 54.493
+     - below 54.493
+   * - Idle against workload
+     - 7.95% (4.104 mW)
+     - 8.27%
+     - 15%
+
+The tree holds 2,597 drive-2, 397 drive-4 and 1,005 drive-8 buffers on
+``clk``, 161 of the builder's delay buffers at drive 2 and 132 at drive 8,
+and the 414 clock gates; ``reg_clk`` has 32 drive-2 and 5 drive-8 buffers.
+Skew moved from 0.424 ns at the tree stage to 0.580 ns after routing and
+0.531 ns on the final layout, so the balance on the extraction took back
+what routing added. Combinational power is 1.9 mW higher than on
+``close_8``: the buffers that hold data nets to 0.5 ns, which 1.0 did not
+limit, toggle with the data. Cell area rose from 1,907,510 to 1,945,400 um2
+(sign-off's figure), 60.2% of the core with the macros against 59.4%.
+
+Ten worst paths of the final layout (``make report-paths``, sign-off's
+extraction; the first five of each)::
+
+    WORST SETUP PATHS, mode func, corner slow (slow_1p08V_125C)
+    rank    slack  startpoint, endpoint below                                                 launch  capture     skew
+       1    0.433  roi_ready                                                                    port    3.935        -
+                   u_roi_gen.roi_data[16]$_DFFE_PP_/D
+       2    0.518  u_roi_gen.half_z[10]$_DFF_P_/Q                                              4.298    3.725   -0.573
+                   u_roi_gen.lane_req_z_lo[9]$_SDFF_PN1_/D
+       3    0.523  u_roi_gen.half_z[10]$_DFF_P_/Q                                              4.298    3.725   -0.573
+                   u_roi_gen.lane_req_z_lo[14]$_SDFF_PN1_/D
+       4    0.534  u_roi_gen.half_z[10]$_DFF_P_/Q                                              4.298    3.725   -0.573
+                   u_roi_gen.lane_req_z_lo[13]$_SDFF_PN1_/D
+       5    0.541  roi_ready                                                                    port    3.943        -
+                   u_roi_gen.roi_data[26]$_DFFE_PP_/D
+
+    WORST HOLD PATHS, mode func, corner fast (fast_1p32V_m40C)
+    rank    slack  startpoint, endpoint below                                                 launch  capture     skew
+       1    0.028  u_update_engine.plain_select[72]$_DFF_PN0_/Q                                1.552    1.831    0.279
+                   u_update_engine.g_context[0].g_word[39].value[9]$_DFF_P_/SCD
+       2    0.033  u_reg_port.u_core.read_data[27]$_DFFE_PP_/Q                                 1.572    1.810    0.238
+                   u_update_engine.u_inversion.error_carry[22]$_DFF_P_/SCD
+       3    0.033  u_update_engine.g_column[3].u_column.result_valid$_DFF_PN0_/Q               1.526    1.849    0.323
+                   u_update_engine.g_context[7].g_word[38].value[8]$_DFF_P_/SCD
+       4    0.035  u_update_engine.plain_select[77]$_DFF_PN0_/Q                                1.541    1.843    0.302
+                   u_update_engine.g_context[2].g_word[39].value[9]$_DFF_P_/SCD
+       5    0.037  u_reg_port.u_core.read_data[5]$_DFFE_PP_/Q                                  1.581    1.810    0.229
+                   u_update_engine.u_inversion.error_sum[19]$_DFF_P_/SCD
+
+The worst setup paths after ``roi_ready`` are the ROI generator's request
+lanes, whose capture registers sit behind its unit, capture and request gates
+and see the clock 0.57 ns before their launch registers. The worst hold paths
+are scan paths into registers that arrive 0.23 to 0.32 ns after their
+launch registers. Ten paths of each are in the report folder of the run
+(``build/checks/reports/worst_paths.txt``).
+
+What was not run
+----------------
+
+* The builder's trunk is still the builder's own: the hand-built trunk under
+  ``-clk_nets`` was not built (trial tD1 in ``tree_1``).
+* The tree-stage database of ``close_9`` was not measured again after the
+  loop's rerun; its figures above are those of the first ``make closed`` of
+  b12, whose tree and routing stand by the routed stamp.

@@ -304,12 +304,22 @@ made the run.
      - not judged
      - ``rtl_jobs.rst``
    * - close_9
-     - placement of ``93a52f2``, tree and routing ``219448c``, repair loop ``38583f3`` (build b12)
-     - routed; first repair round, second stopped on a name clash, loop running again at ``29346f5``
-     - +0.031 (routed, before repair)
-     - not judged
-     - -0.023 at fast (routed, before repair)
+     - placement of ``93a52f2``, tree and routing ``219448c``, repair loop ``6ad0aac`` (build b12)
+     - GDS, two repair rounds, whole sign-off: SIGNOFF PASS (29 checks), project checks pass
+     - +0.433
      - 0
-     - 0 (router)
-     - not judged
+     - met (+0.028)
+     - 0
+     - 0
+     - 2.63 after routing
      - ``close_9.rst``
+   * - eco_2
+     - ``6ad0aac`` on ``close_9`` (build b12)
+     - ECO with no repair round, whole sign-off: SIGNOFF PASS (30 checks), project checks and ``make check-eco`` pass
+     - +0.289
+     - 0
+     - met (+0.030)
+     - 0
+     - 0
+     - 2.63 after routing, 0% changed
+     - ``eco_2.rst``
