@@ -282,6 +282,12 @@ typical. The rtl check passed at eight jobs (14,033 of 14,042 registers
 proved, all 1,402 macro inputs). The project's checks all pass
 (``make check-project``, 14 min).
 
+On a clean checkout of ``7e352d0``, with this layout and ``eco_2`` standing
+by their stamps, ``make signoff`` (run ``signoff_3``, 1 h 7 min 41 s) gave
+SIGNOFF PASS again, now with 30 checks (the record check within 2% of the
+recorded figures), and ``make release`` (run ``release_2``, 38 min 17 s)
+gave SIGNOFF PASS for both layouts (``runs/release_2.txt``).
+
 Final layout against the baseline
 ---------------------------------
 

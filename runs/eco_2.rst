@@ -42,6 +42,10 @@ workload power 52.24 mW at typical, and static IR drop 0.179% on ``VDD``.
 Coverage is 99.58% of lines and 98.77% of branches with the two exclusions
 that the frozen configuration has. The rtl check passed at eight jobs.
 
+In ``make signoff`` on a clean checkout of ``7e352d0`` (run ``signoff_3``) the
+ECO's sign-off gave SIGNOFF PASS with 31 checks, the record check among them,
+and ``make release`` (run ``release_2``) passed it too.
+
 ``make check-eco`` passes (no banned cell, ``eco_change_pct`` 0.000 against
 8.0). The project's checks on the ECO all pass with the ECO's skew reported
 (``CHECK_SKEW_LIMIT=-``). Their first run held the ECO to the frozen layout's

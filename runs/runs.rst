@@ -323,3 +323,23 @@ made the run.
      - 0
      - 2.63 after routing, 0% changed
      - ``eco_2.rst``
+   * - signoff_3
+     - ``7e352d0``, clean checkout, layouts of ``close_9`` and ``eco_2`` standing by their stamps
+     - ``make signoff`` (1 h 7 min 41 s): SIGNOFF PASS for both (30 and 31 checks, record within 2%), project checks and ``make check-eco`` pass
+     - +0.433, ECO +0.289
+     - 0
+     - met (+0.028, ECO +0.030)
+     - 0
+     - 0
+     - as ``close_9``
+     - ``release_2.txt``
+   * - release_2
+     - ``7e352d0``, after ``signoff_3``
+     - ``make release`` (38 min 17 s): SIGNOFF PASS with ``--release`` for both
+     - +0.433, ECO +0.289
+     - 0
+     - met
+     - 0
+     - 0
+     - as ``close_9``
+     - ``release_2.txt``

@@ -11,7 +11,7 @@ Routed layout of run `close_9`, release 1.1's frozen design (Metal2 red, Metal3 
 yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
 standard cells between them.
 
-**Release 1.1 is not declared yet; 1.0 stays the release.** Its layouts are signed off: run `close_9`, the frozen design with the 1.1 tree, and run `eco_2`, the kit-update ECO on it, each SIGNOFF PASS in a whole sign-off with `--record` at `6ad0aac`, with the project's checks and `make check-eco` passing. `make signoff` and `make release` on a clean checkout of `7e352d0`, with the layouts standing by their stamps, were running at this commit.
+**Release 1.1 is declared at commit `7e352d0`; it supersedes release 1.0.** On a clean checkout of `7e352d0`, with the layouts standing by their content stamps, `make signoff` ran in one go (1 h 7 min 41 s; run `signoff_3`) and gave SIGNOFF PASS for the frozen design (run `close_9`, 30 checks, record within 2% among them) and for the kit-update ECO on it (run `eco_2`, 31 checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS for both (38 min 17 s; run `release_2`, `runs/release_2.txt`). The layouts are those of build b12: `close_9` is `make closed` with the repair loop at `6ad0aac`, and `eco_2` is `make eco` at `6ad0aac` on it. Release 1.1's `make signoff` from an empty build folder in one go has not run; see Open.
 
 **Release 1.0 is declared at commit `e97694d`** and stays buildable from it. On a clean checkout of `e97694d`,
 `make signoff` ran in one go (1 h 59 min, with the layouts standing by their stamps; run `signoff_2`) and gave
@@ -37,13 +37,13 @@ Release 1.0: runs `close_8` (`make closed` at `e0d916d`) and `eco_1` (`make eco`
 `signoff_2` and `release_1` at `e97694d`. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and
 routing at `219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), each judged by a whole
 sign-off with `--record` at `6ad0aac` (`runs/signoff.csv`) and by the project's checks, and again in
-`make signoff` on a clean checkout of `7e352d0` (running at this commit). The clock-network and standard-cell power split is
+`signoff_3` and `release_2` at `7e352d0`. The clock-network and standard-cell power split is
 `scripts/check_idle_power.py` on sign-off's typical extraction.
 
 | Target | Limit | 1.0 frozen, `close_8` | 1.0 ECO, `eco_1` | 1.1 frozen, `close_9` | 1.1 ECO, `eco_2` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks (`signoff_2`) | PASS, 31 checks (`signoff_2`) | PASS, 29 checks (`--record` run) | PASS, 30 checks (`--record` run) | sign-off |
-| Release run | SIGNOFF PASS with `--release` | PASS (`release_1`) | PASS (`release_1`) | not run yet | not run yet | sign-off `--release` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks (`signoff_2`) | PASS, 31 checks (`signoff_2`) | PASS, 30 checks (`signoff_3`) | PASS, 31 checks (`signoff_3`) | sign-off |
+| Release run | SIGNOFF PASS with `--release` | PASS (`release_1`) | PASS (`release_1`) | PASS (`release_2`) | PASS (`release_2`) | sign-off `--release` |
 | Setup, both modes, slow (typical, fast) | slack >= 0 | +0.253 ns (+2.111, +2.988) | +0.124 ns (+2.030, +2.941); -0.131 before repair | +0.433 ns (+2.023, +2.935) | +0.289 ns (+1.939, +2.887); no repair needed | sign-off |
 | Hold, both modes, fast (typical, slow) | slack >= 0 | +0.021 ns (+0.066, +0.094) | +0.051 ns (+0.089, +0.125) | +0.028 ns (+0.084, +0.154) | +0.030 ns (+0.078, +0.130) | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass, no data limit in the SDC | all pass; 18 SRAM data pins over slew before repair | all pass, worst data pin 0.455 ns (0.5) | all pass, worst data pin 0.496 ns (0.5) | sign-off |
@@ -116,9 +116,8 @@ Closed:
 
 Open:
 
-- Release 1.1 is not declared: `make signoff` and `make release` on a clean checkout had not finished at this commit.
-- Release 1.1's `make signoff` from an empty build folder in one go has not run. Its stages in this release's runs add up to about 4 h 30 min on eight threads: routing about 1 h 45 min (release 1.0's one-go routing), the repair loop 1 h 21 min (`close_9`), the two whole sign-offs 22 and 20 min, the ECO 14 min, and the project's checks 14 and 15 min.
-- Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passes at eight; run alone it passes at four, six and eight jobs (`runs/rtl_jobs.rst`). The rtl check reads the RTL two ways (`read_slang-written` and `read_slang-optimised` in its folder). A whole run at four jobs on `close_9`, to compare with the whole run at eight, had not run at this commit. Sign-off stays at eight jobs.
+- Release 1.1's `make signoff` from an empty build folder in one go has not run. The layouts of 1.1 were built stage by stage in build b12 (placement from build b11, the repair loop run twice), and `signoff_3` ran with them standing by their stamps. By this release's runs the stages add up to about 4 h 30 min on eight threads: routing about 1 h 45 min (release 1.0's one-go routing), the repair loop 1 h 21 min (`close_9`), the two whole sign-offs 22 and 20 min, the ECO 14 min, and the project's checks 14 and 15 min. That sum is an estimate, not a run.
+- Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight; run alone it passes at four, six and eight jobs (`runs/rtl_jobs.rst`). It reads the RTL two ways (`read_slang-written` and `read_slang-optimised` in its folder). A whole run at four jobs on `close_9`, to compare with `signoff_3`'s at eight, was running at this commit. Sign-off stays at eight jobs.
 - The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
   the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
   (`CHECK_SKEW_LIMIT=-`); their first run on `eco_2` held the ECO to 0.6 ns and failed. The repair loop judges
