@@ -207,8 +207,9 @@ names a test or run that does not exist yet.
      - moderate
      - Whole sign-off runs stay at eight jobs.
      - Run ``rtl_jobs`` (the check alone at four, six and eight jobs
-       reads 14,042 registers every time and passes). *Open*: whole runs at
-       four and eight jobs on the same inputs.
+       reads 14,042 registers every time and passes, and a whole run at
+       four jobs on ``close_9`` passes it as ``signoff_3`` does at eight).
+       *Open*: the construct, since the failure did not appear again.
    * - R3-5
      - Tree targets met exactly on the frozen design fail on the ECO, where
        the kit update raises wire capacitance (on release 1.0 the latest

@@ -165,3 +165,53 @@ What stays unknown
   folder compared to this one. The comparison should cover which reading
   folders exist, their file times and the register count that the report
   gives.
+
+Whole runs on release 1.1's inputs
+----------------------------------
+
+The old whole runs' folders were gone, so the comparison was made on the
+layout of ``close_9``. On a clean checkout of ``7e352d0`` with that layout,
+two whole runs at eight jobs (``signoff_3`` and ``release_2``) and one at four
+jobs were made, one at a time and each with its own folder::
+
+    signoff run signoff/drawknife_kf.toml -j 4 --out build/signoff/j4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Verdict
+     - rtl check
+     - RTL registers proved
+     - Check time
+   * - ``signoff_3``
+     - 8
+     - SIGNOFF PASS, 30 checks
+     - PASS, 7 of 7 items
+     - 14,033 of 14,042
+     - 1,287 s
+   * - ``release_2``
+     - 8, ``--release``
+     - SIGNOFF PASS, 30 checks
+     - PASS, 7 of 7 items
+     - 14,033 of 14,042
+     - 1,129 s
+   * - ``j4``
+     - 4
+     - SIGNOFF PASS, 30 checks
+     - PASS, 7 of 7 items
+     - 14,033 of 14,042
+     - 2,061 s
+
+In the rtl folders of ``j4`` and ``signoff_3`` the two readings of the RTL
+(``read_slang-written`` and ``read_slang-optimised``) ran the same Yosys
+scripts apart from the folder names, and their logs, the compare points left
+to random cycles and ABC's counterexamples are identical. The miter files
+differ in a few bytes near their ends, as they do between the two runs at
+eight jobs. The four-job whole run took 35 min against 22 min at eight.
+
+The failure of release 1.0's whole runs at four and six jobs did not appear in
+a whole run at four jobs on release 1.1's inputs, which hold the same RTL. The
+construct that was read differently there is therefore not found. The RTL was
+not changed, and sign-off stays at eight jobs.

@@ -295,7 +295,7 @@ made the run.
      - ``tree_1.rst``
    * - rtl_jobs
      - ``c139a01`` netlist and placement
-     - sign-off's rtl check alone at four, six and eight jobs
+     - sign-off's rtl check alone at four, six and eight jobs; a whole run at four jobs on ``close_9`` (SIGNOFF PASS)
      - not judged
      - not judged
      - not judged

@@ -117,7 +117,7 @@ Closed:
 Open:
 
 - Release 1.1's `make signoff` from an empty build folder in one go has not run. The layouts of 1.1 were built stage by stage in build b12 (placement from build b11, the repair loop run twice), and `signoff_3` ran with them standing by their stamps. By this release's runs the stages add up to about 4 h 30 min on eight threads: routing about 1 h 45 min (release 1.0's one-go routing), the repair loop 1 h 21 min (`close_9`), the two whole sign-offs 22 and 20 min, the ECO 14 min, and the project's checks 14 and 15 min. That sum is an estimate, not a run.
-- Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight; run alone it passes at four, six and eight jobs (`runs/rtl_jobs.rst`). It reads the RTL two ways (`read_slang-written` and `read_slang-optimised` in its folder). A whole run at four jobs on `close_9`, to compare with `signoff_3`'s at eight, was running at this commit. Sign-off stays at eight jobs.
+- Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight. On release 1.1's inputs, which hold the same RTL, a whole run at four jobs on `close_9` passed it with the same 14,042 registers, readings, compare points and counterexamples as `signoff_3` at eight (`runs/rtl_jobs.rst`), and the check alone passed at four, six and eight jobs on 1.0's inputs. The construct read differently in the failing runs is not found, and their folders are gone. This is a matter of the sign-off command, and sign-off stays at eight jobs.
 - The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
   the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
   (`CHECK_SKEW_LIMIT=-`); their first run on `eco_2` held the ECO to 0.6 ns and failed. The repair loop judges
