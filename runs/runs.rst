@@ -343,3 +343,13 @@ made the run.
      - 0
      - as ``close_9``
      - ``release_2.txt``
+   * - tree_2
+     - ``49b3cc6`` with the hooks of ``trials/tree_2``, on build b12's placement
+     - tree stage only, four trials at four threads (a reference and three trunk trials); none replaces the 1.1 tree
+     - not judged
+     - not judged
+     - not judged
+     - none routed
+     - none routed
+     - the placement of ``close_9``
+     - ``tree_2.rst``
