@@ -123,9 +123,16 @@ Open:
   (`CHECK_SKEW_LIMIT=-`); their first run on `eco_2` held the ECO to 0.6 ns and failed. The repair loop judges
   only sign-off's checks, so it runs no skew balance on an ECO that meets them. A loop that also judges the
   project's tree limits would change the frozen stage's inputs and was not run.
-- The trunk of the `clk` tree is the builder's. A hand-built trunk under `clock_tree_synthesis -clk_nets` was
-  tried once (trial tD1) and left 394 gated nets unbuilt, so the builder keeps the trunk and the delay chains
-  (161 drive-2 and 132 drive-8 delay buffers in `close_9`).
+- The trunk of the `clk` tree is the builder's, where the plan for 1.1 asked for a trunk built by a script with
+  delays matched by its topology. Four attempts are recorded, none adopted. The builder on a list of gated nets
+  (tD1, `runs/tree_1.rst`) left 394 gated nets unbuilt. Three trials on b12's placement (`runs/tree_2.rst`,
+  scripts in `trials/tree_2/`) built a trunk of drive-8 repeaters in a script (tK1), took the builder's delay
+  buffers out (tK2), and did both (tK3). The best, tK3, brings insertion from 4.174–4.597 to 3.618–4.151 ns and
+  the clock network from 13.794 to 13.624 mW at the tree stage, but its skew there is 0.533 ns against 0.424.
+  With 1.1's growth of 0.107 ns to the final layout, that would end near 0.64 ns, over the 0.6 ns limit. The cause
+  is inside the builder's subtrees: the latest registers lie about 3 ns below the engine's and the hit
+  buffer's unit gates, so a trunk pays only together with subtrees that the project balances itself. `close_9`
+  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Build b12's placement came from build b11 at `93a52f2`, whose inputs equal those of later commits; b12's report
@@ -147,6 +154,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file (`drawknife_kf` is the top) |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, floating-point reference and their tests |
+| `trials/` | scripts of tree-stage trials that the build does not read (`trials/tree_2/`, recorded in `runs/tree_2.rst`) |
 | `tools/` | generator of the sequence table (`rtl/kf_sequence_rom.sv`, `rtl/kf_sequence_pkg.sv`, `doc/operations.rst`) |
 | `tests/` | case generator, generated cases (`tests/cases/`), the four-state reset bench and the faults that show the project's checks fail |
 | `constraints/` | SDC for the `func` and `shift` modes |
