@@ -71,3 +71,15 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
      - ``routed inputs changed (1: project:flow/rows.tcl); it runs``; the
        second leaves routed standing and makes closed and eco run; the third
        makes closed run; each exit 1. With nothing changed all three stand.
+   * - ``scripts/compare_reports.py`` (rebuild against its record, not a
+       check)
+     - the frozen design's sign-off report of ``signoff_3`` against the ECO's
+       (``eco_2``), and a report path that does not exist
+     - ``142 DIFFERENCES``, exit 1; the missing report exits 2. The frozen
+       report against itself gives ``EQUAL``, exit 0.
+   * - ``scripts/report_stage_times.py`` (run time by stage, not a check)
+     - the build folder of a run still routing, and build b12, whose stages
+       were not run in order
+     - ``no 'Elapsed time' line`` in the clock-tree stage's log, exit 1; on
+       b12, ``ECO (repair loop, final report, GDS) ended before the stage
+       before it``, exit 1.
