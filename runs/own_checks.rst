@@ -83,3 +83,8 @@ hand in a scratch copy, as the table says. None of these runs is repeated in CI.
      - ``no 'Elapsed time' line`` in the clock-tree stage's log, exit 1; on
        b12, ``ECO (repair loop, final report, GDS) ended before the stage
        before it``, exit 1.
+   * - ``scripts/compare_gds.py`` (rebuild against its record, not a check)
+     - a copy of ``close_9``'s GDS with one bit changed at byte 50,000,000,
+       and a copy cut off after its first megabyte
+     - ``record 5130419 at bytes 49999992 and 49999992 differs``,
+       ``DIFFERENT``, exit 1; the cut copy ``bad record length``, exit 2.

@@ -3,13 +3,15 @@
 
 Compares the verdict, every figure, every check's status and its items' status and text, and the content hashes
 of the inputs that both reports list (layout, netlist, constraints). Run times (figures ending in _s, and the
-checks' seconds) differ from run to run and are not compared; the script says how many it passed over. Inputs that
+checks' seconds) differ from run to run and are not compared; the script says how many it passed over. Paths into
+each report's own build folder (the folder above signoff/NAME/report.json) are read as the same folder. Inputs that
 only one report lists are named. Any other difference is printed and the script exits 1; an unreadable report
 exits 2.
 
   compare_reports.py RECORD.json REBUILD.json
 """
 import json
+import os
 import sys
 
 
@@ -22,11 +24,21 @@ def load(path):
         sys.exit(2)
 
 
+def build_folder(path):
+    """The build folder that holds signoff/NAME/report.json, as the report's texts spell it."""
+    return os.path.dirname(os.path.dirname(os.path.dirname(os.path.realpath(path))))
+
+
 def main():
     if len(sys.argv) != 3:
         print(__doc__, file=sys.stderr)
         sys.exit(2)
     old, new = load(sys.argv[1]), load(sys.argv[2])
+    folders = (build_folder(sys.argv[1]), build_folder(sys.argv[2]))
+
+    def text(item, which):
+        return (item.get("text") or "").replace(folders[which], "BUILD")
+
     for report, path in ((old, sys.argv[1]), (new, sys.argv[2])):
         for key in ("verdict", "figures", "checks", "inputs"):
             if key not in report:
@@ -58,9 +70,9 @@ def main():
             x, y = items_a.get(item), items_b.get(item)
             if x is None or y is None:
                 differences.append(f"check {name} item {item}: only in {'the rebuild' if x is None else 'the record'}")
-            elif (x.get("status"), x.get("text")) != (y.get("status"), y.get("text")):
-                differences.append(f"check {name} item {item}: {x.get('status')} '{x.get('text')}' -> "
-                                   f"{y.get('status')} '{y.get('text')}'")
+            elif (x.get("status"), text(x, 0)) != (y.get("status"), text(y, 1)):
+                differences.append(f"check {name} item {item}: {x.get('status')} '{text(x, 0)}' -> "
+                                   f"{y.get('status')} '{text(y, 1)}'")
         figures_a, figures_b = a.get("figures", {}), b.get("figures", {})
         for key in sorted(set(figures_a) | set(figures_b)):
             if key.endswith("_s"):
