@@ -50,8 +50,8 @@ early:
 # Builds the frozen layout to GDS, runs the sign-off command and the project's own checks on it, then builds the
 # kit-update ECO from the frozen database and runs its sign-off, the project's checks on it and the ECO's own
 # checks (banned cells, change share). A layout stage whose inputs are unchanged in content since it last ran in
-# build/ stands (scripts/stage_stamp.py); an empty build folder rebuilds all of it, about six hours on 8 threads. A
-# failing step still lets the later ones run, and the target fails if any failed.
+# build/ stands (scripts/stage_stamp.py); an empty build folder rebuilds all of it, 4 h 41 min on 8 threads in run
+# signoff_4. A failing step still lets the later ones run, and the target fails if any failed.
 layout: closed
 
 # The ECO's register skew is reported, not judged: the specification's skew limit binds the frozen layout.

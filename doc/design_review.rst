@@ -197,9 +197,12 @@ names a test or run that does not exist yet.
      - moderate
      - The flow runs at its pinned eight threads. The one-go time is given by
        stage in the README and the run record.
-     - *Open*: release 1.1's one-go run. Release 1.0's layout stages, rebuilt
-       from an empty build folder beside other runs, are timed in
-       run ``baseline_1``.
+     - Run ``signoff_4``: release 1.1's ``make signoff`` from an empty
+       build folder in one go, 4 h 40 min 54 s at eight threads, with both
+       repair loops (two rounds for the frozen design, none for the ECO)
+       and every figure equal to ``close_9``'s and ``eco_2``'s. Release
+       1.0's layout stages, rebuilt from an empty build folder beside other
+       runs, are timed in run ``baseline_1``.
    * - R3-4
      - The rtl check read 14,042 registers of the RTL at eight jobs and
        14,183 at four or six on the same inputs, so its difference lies on

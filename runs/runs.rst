@@ -353,3 +353,13 @@ made the run.
      - none routed
      - the placement of ``close_9``
      - ``tree_2.rst``
+   * - signoff_4
+     - ``49b3cc6`` (stage inputs of ``7e352d0``), clean checkout, empty build folder
+     - ``make signoff`` in one go (4 h 40 min 54 s): both layouts rebuilt equal to ``close_9`` and ``eco_2``, SIGNOFF PASS for both (30 and 31 checks), project checks and ``make check-eco`` pass
+     - +0.433, ECO +0.289
+     - 0
+     - met (+0.028, ECO +0.030)
+     - 0
+     - 0
+     - as ``close_9``
+     - ``signoff_4.rst``, ``signoff_4.txt``

@@ -11,7 +11,7 @@ Routed layout of run `close_9`, release 1.1's frozen design (Metal2 red, Metal3 
 yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
 standard cells between them.
 
-**Release 1.1 is declared at commit `7e352d0`; it supersedes release 1.0.** On a clean checkout of `7e352d0`, with the layouts standing by their content stamps, `make signoff` ran in one go (1 h 7 min 41 s; run `signoff_3`) and gave SIGNOFF PASS for the frozen design (run `close_9`, 30 checks, record within 2% among them) and for the kit-update ECO on it (run `eco_2`, 31 checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS for both (38 min 17 s; run `release_2`, `runs/release_2.txt`). The layouts are those of build b12: `close_9` is `make closed` with the repair loop at `6ad0aac`, and `eco_2` is `make eco` at `6ad0aac` on it. Release 1.1's `make signoff` from an empty build folder in one go has not run; see Open.
+**Release 1.1 is declared at commit `7e352d0`; it supersedes release 1.0.** On a clean checkout of `7e352d0`, with the layouts standing by their content stamps, `make signoff` ran in one go (1 h 7 min 41 s; run `signoff_3`) and gave SIGNOFF PASS for the frozen design (run `close_9`, 30 checks, record within 2% among them) and for the kit-update ECO on it (run `eco_2`, 31 checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS for both (38 min 17 s; run `release_2`, `runs/release_2.txt`). The layouts are those of build b12: `close_9` is `make closed` with the repair loop at `6ad0aac`, and `eco_2` is `make eco` at `6ad0aac` on it. From an empty build folder, `make signoff` on a clean checkout of `49b3cc6` (records and documents changed since `7e352d0`, the stage stamps equal) rebuilt both layouts and judged them in one go in 4 h 40 min 54 s (run `signoff_4`, `runs/signoff_4.rst`): SIGNOFF PASS for both, every project check and `make check-eco` passing, the final databases equal byte for byte to `close_9`'s and `eco_2`'s and every sign-off figure equal.
 
 **Release 1.0 is declared at commit `e97694d`** and stays buildable from it. On a clean checkout of `e97694d`,
 `make signoff` ran in one go (1 h 59 min, with the layouts standing by their stamps; run `signoff_2`) and gave
@@ -37,7 +37,8 @@ Release 1.0: runs `close_8` (`make closed` at `e0d916d`) and `eco_1` (`make eco`
 `signoff_2` and `release_1` at `e97694d`. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and
 routing at `219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), each judged by a whole
 sign-off with `--record` at `6ad0aac` (`runs/signoff.csv`) and by the project's checks, and again in
-`signoff_3` and `release_2` at `7e352d0`. The clock-network and standard-cell power split is
+`signoff_3` and `release_2` at `7e352d0`. `signoff_4` at `49b3cc6` rebuilt both from an empty build folder with
+every figure equal. The clock-network and standard-cell power split is
 `scripts/check_idle_power.py` on sign-off's typical extraction.
 
 | Target | Limit | 1.0 frozen, `close_8` | 1.0 ECO, `eco_1` | 1.1 frozen, `close_9` | 1.1 ECO, `eco_2` | Source |
@@ -113,10 +114,15 @@ Closed:
   `eco_2` (3 min 58 s) in build b12 after their sign-offs.
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 - Layout stages stand by content (`scripts/stage_stamp.py`).
+- Release 1.1 from an empty build folder in one go (`signoff_4`, `runs/signoff_4.rst`): 4 h 40 min 54 s on eight
+  threads, exit 0. By stage: routed 1 h 29 min (detailed routing 39 min), the frozen repair loop with its final
+  report and GDS 1 h 35 min, sign-off 17 min, project checks 12 min, the ECO 17 min, its sign-off 27 min, its
+  checks 24 min, `make check-eco` 11 s. The final databases equal `close_9`'s and `eco_2`'s byte for byte, the
+  GDS files all but their dates (`scripts/compare_gds.py`), and every sign-off figure, check and item equals
+  `signoff_3`'s (`scripts/compare_reports.py`). Its report folder holds `scan_chains.txt`, which b12's lacked.
 
 Open:
 
-- Release 1.1's `make signoff` from an empty build folder in one go has not run. The layouts of 1.1 were built stage by stage in build b12 (placement from build b11, the repair loop run twice), and `signoff_3` ran with them standing by their stamps. By this release's runs the stages add up to about 4 h 30 min on eight threads: routing about 1 h 45 min (release 1.0's one-go routing), the repair loop 1 h 21 min (`close_9`), the two whole sign-offs 22 and 20 min, the ECO 14 min, and the project's checks 14 and 15 min. That sum is an estimate, not a run.
 - Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight. On release 1.1's inputs, which hold the same RTL, a whole run at four jobs on `close_9` passed it with the same 14,042 registers, readings, compare points and counterexamples as `signoff_3` at eight (`runs/rtl_jobs.rst`), and the check alone passed at four, six and eight jobs on 1.0's inputs. The construct read differently in the failing runs is not found, and their folders are gone. This is a matter of the sign-off command, and sign-off stays at eight jobs.
 - The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
   the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
@@ -135,8 +141,6 @@ Open:
   keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
-- Build b12's placement came from build b11 at `93a52f2`, whose inputs equal those of later commits; b12's report
-  folder therefore lacks `scan_chains.txt`, which b11's holds.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
   each beside the real logic, over all bench runs at three seeds, found no output that either changes (the
   captured word after a write is the one already held, and every way back into counting restarts the counter),
