@@ -138,7 +138,9 @@ Open:
   With 1.1's growth of 0.107 ns to the final layout, that would end near 0.64 ns, over the 0.6 ns limit. The cause
   is inside the builder's subtrees: the latest registers lie about 3 ns below the engine's and the hit
   buffer's unit gates, so a trunk pays only together with subtrees that the project balances itself. `close_9`
-  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers).
+  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers). The trunk is no
+  sign-off check, and `signoff/pending` stays empty for the release run (with `--release` nothing may be open),
+  so this list carries it.
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
