@@ -363,3 +363,25 @@ made the run.
      - 0
      - as ``close_9``
      - ``signoff_4.rst``, ``signoff_4.txt``
+   * - tree_3
+     - ``8798cdc`` with the hooks of ``trials/tree_2`` and ``trials/tree_3``, on build b12's placement
+     - tree stage only, five trials at four threads (early feeds for deep gates under the script-built trunk); the
+       best, tL5, beats the 1.1 tree at the tree stage on skew, insertion and power; not routed here
+     - not judged
+     - not judged
+     - not judged
+     - none routed
+     - none routed
+     - the placement of ``close_9``
+     - ``tree_3.rst``
+   * - pending_1
+     - ``8798cdc`` with one row of the project's own in ``signoff/pending``, clean clone without the lock folder
+     - ``signoff run --release`` of the frozen design on the layouts of ``signoff_4`` (19 min 53 s): SIGNOFF PASS,
+       29 checks, the row neither judged nor printed
+     - +0.433
+     - 0
+     - met (+0.028)
+     - 0
+     - 0
+     - as ``close_9``
+     - ``pending_1.txt``

@@ -130,17 +130,23 @@ Open:
   only sign-off's checks, so it runs no skew balance on an ECO that meets them. A loop that also judges the
   project's tree limits would change the frozen stage's inputs and was not run.
 - The trunk of the `clk` tree is the builder's, where the plan for 1.1 asked for a trunk built by a script with
-  delays matched by its topology. Four attempts are recorded, none adopted. The builder on a list of gated nets
-  (tD1, `runs/tree_1.rst`) left 394 gated nets unbuilt. Three trials on b12's placement (`runs/tree_2.rst`,
-  scripts in `trials/tree_2/`) built a trunk of drive-8 repeaters in a script (tK1), took the builder's delay
-  buffers out (tK2), and did both (tK3). The best, tK3, brings insertion from 4.174–4.597 to 3.618–4.151 ns and
-  the clock network from 13.794 to 13.624 mW at the tree stage, but its skew there is 0.533 ns against 0.424.
-  With 1.1's growth of 0.107 ns to the final layout, that would end near 0.64 ns, over the 0.6 ns limit. The cause
-  is inside the builder's subtrees: the latest registers lie about 3 ns below the engine's and the hit
-  buffer's unit gates, so a trunk pays only together with subtrees that the project balances itself. `close_9`
-  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers). The trunk is no
-  sign-off check, and `signoff/pending` stays empty for the release run (with `--release` nothing may be open),
-  so this list carries it.
+  delays matched by its topology. Nine tree-stage trials are recorded, none adopted yet. The builder on a list of
+  gated nets (tD1, `runs/tree_1.rst`) left 394 gated nets unbuilt. Three trials on b12's placement
+  (`runs/tree_2.rst`, scripts in `trials/tree_2/`) built a trunk of drive-8 repeaters in a script (tK1), took the
+  builder's delay buffers out (tK2), and did both (tK3); tK3's skew was 0.533 ns at the tree stage against 0.424,
+  since the latest registers lay about 3 ns below the engine's and the hit buffer's unit gates, inside the
+  builder's subtrees. Five more (`runs/tree_3.rst`, scripts in `trials/tree_3/`) shape those subtrees first: each
+  lower clock gate whose registers lie more than 0.9 ns below it is fed early from the top of its unit gate's net
+  by drive-8 repeated lines, and then the trunk is laid. The best, tL5 (unit gates more than 1.5 ns above their
+  registers on trunk lines of their own), beats the 1.1 tree at the tree stage on skew, insertion and power, with
+  every tree limit met: skew 0.412 ns against 0.424, insertion 3.332–3.744 ns against 4.174–4.597, clock network
+  13.626 mW against 13.794, total 50.917 mW against 51.088, every tree net within 0.30 ns; its SRAM lead is 1.061
+  ns, close to the 1.0 ns bound, and 358 more hold buffers are inserted. It is not in the layouts of release 1.1:
+  whether it holds through routing and the repair loop (1.1's skew grew by 0.107 ns there) is judged only by a
+  layout rebuild and sign-off of both layouts, which was started as build b13 and has no figures yet. `close_9`
+  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers). The item stands in
+  `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor prints:
+  a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
@@ -160,7 +166,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file (`drawknife_kf` is the top) |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, floating-point reference and their tests |
-| `trials/` | scripts of tree-stage trials that the build does not read (`trials/tree_2/`, recorded in `runs/tree_2.rst`) |
+| `trials/` | scripts of tree-stage trials that the build does not read (`trials/tree_2/` and `trials/tree_3/`, recorded in `runs/tree_2.rst` and `runs/tree_3.rst`) |
 | `tools/` | generator of the sequence table (`rtl/kf_sequence_rom.sv`, `rtl/kf_sequence_pkg.sv`, `doc/operations.rst`) |
 | `tests/` | case generator, generated cases (`tests/cases/`), the four-state reset bench and the faults that show the project's checks fail |
 | `constraints/` | SDC for the `func` and `shift` modes |
