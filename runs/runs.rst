@@ -385,3 +385,25 @@ made the run.
      - 0
      - as ``close_9``
      - ``pending_1.txt``
+   * - close_10
+     - the flow of ``8798cdc`` with tL5's tree stage (``trials/tree_3/make_b13_flow.sh``), build b13 on b12's placement
+     - ``make closed`` (one repair round), whole sign-off with ``--record``: SIGNOFF PASS, 29 checks; project checks
+       pass; skew 0.559 ns, clock network 13.634 mW; not declared
+     - +0.469
+     - 0
+     - met (+0.016)
+     - 0
+     - 0
+     - the placement of ``close_9``
+     - ``close_10.rst``
+   * - eco_3
+     - as ``close_10``
+     - ``make eco`` on ``close_10`` (one round, 0.163% of instances changed), whole sign-off with ``--record``:
+       SIGNOFF PASS, 30 checks; project checks and ``make check-eco`` pass; not declared
+     - +0.340
+     - 0
+     - met (+0.043)
+     - 0
+     - 0
+     - as ``close_10``
+     - ``eco_3.rst``

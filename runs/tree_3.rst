@@ -148,4 +148,6 @@ Judgement: tL5 is the first trunk of the project's own that beats the 1.1 tree a
 and insertion together, with every tree limit met; its margin on the SRAM lead is small. Whether it holds through
 routing and the repair loop is judged only by a layout rebuild, since the 1.1 tree's skew grew by 0.107 ns there.
 Build b13 (the 1.1 flow with ``clock_unchain.tcl``, ``clock_feed.tcl`` and ``clock_trunk.tcl`` in the tree stage,
-tL5's settings, b12's placement) was started for that; its figures are not in this record.
+tL5's settings, b12's placement) did that: its tree stage at eight threads gave tL5's figures, its skew grew to
+0.649 ns after routing and came back to 0.559 ns on the final layout, and both its layouts pass sign-off and every
+target (``runs/close_10.rst``, ``runs/eco_3.rst``).

@@ -129,24 +129,30 @@ Open:
   (`CHECK_SKEW_LIMIT=-`); their first run on `eco_2` held the ECO to 0.6 ns and failed. The repair loop judges
   only sign-off's checks, so it runs no skew balance on an ECO that meets them. A loop that also judges the
   project's tree limits would change the frozen stage's inputs and was not run.
-- The trunk of the `clk` tree is the builder's, where the plan for 1.1 asked for a trunk built by a script with
-  delays matched by its topology. Nine tree-stage trials are recorded, none adopted yet. The builder on a list of
-  gated nets (tD1, `runs/tree_1.rst`) left 394 gated nets unbuilt. Three trials on b12's placement
-  (`runs/tree_2.rst`, scripts in `trials/tree_2/`) built a trunk of drive-8 repeaters in a script (tK1), took the
-  builder's delay buffers out (tK2), and did both (tK3); tK3's skew was 0.533 ns at the tree stage against 0.424,
-  since the latest registers lay about 3 ns below the engine's and the hit buffer's unit gates, inside the
-  builder's subtrees. Five more (`runs/tree_3.rst`, scripts in `trials/tree_3/`) shape those subtrees first: each
-  lower clock gate whose registers lie more than 0.9 ns below it is fed early from the top of its unit gate's net
-  by drive-8 repeated lines, and then the trunk is laid. The best, tL5 (unit gates more than 1.5 ns above their
-  registers on trunk lines of their own), beats the 1.1 tree at the tree stage on skew, insertion and power, with
-  every tree limit met: skew 0.412 ns against 0.424, insertion 3.332–3.744 ns against 4.174–4.597, clock network
-  13.626 mW against 13.794, total 50.917 mW against 51.088, every tree net within 0.30 ns; its SRAM lead is 1.061
-  ns, close to the 1.0 ns bound, and 358 more hold buffers are inserted. It is not in the layouts of release 1.1:
-  whether it holds through routing and the repair loop (1.1's skew grew by 0.107 ns there) is judged only by a
-  layout rebuild and sign-off of both layouts, which was started as build b13 and has no figures yet. `close_9`
-  keeps the builder's trunk and its delay chains (161 drive-2 and 132 drive-8 delay buffers). The item stands in
-  `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor prints:
-  a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
+- The trunk of the `clk` tree in release 1.1's layouts is the builder's, where the plan for 1.1 asked for a trunk
+  built by a script with delays matched by its topology. Such a tree now exists and is signed off, but is not yet
+  declared. Nine tree-stage trials are recorded. The builder on a list of gated nets (tD1, `runs/tree_1.rst`)
+  left 394 gated nets unbuilt. Three trials on b12's placement (`runs/tree_2.rst`, scripts in `trials/tree_2/`)
+  built a trunk of drive-8 repeaters in a script (tK1), took the builder's delay buffers out (tK2), and did both
+  (tK3); tK3's skew was 0.533 ns at the tree stage against 0.424, since the latest registers lay about 3 ns below
+  the engine's and the hit buffer's unit gates, inside the builder's subtrees. Five more (`runs/tree_3.rst`,
+  scripts in `trials/tree_3/`) shape those subtrees first: each lower clock gate whose registers lie more than
+  0.9 ns below it is fed early from the top of its unit gate's net by drive-8 repeated lines, and then the trunk
+  is laid, with lines of their own to the seven unit gates. The best, tL5, beat the 1.1 tree at the tree stage
+  (skew 0.412 against 0.424 ns, insertion 3.332–3.744 against 4.174–4.597 ns, clock network 13.626 against 13.794
+  mW). Build b13 took it through routing, repair and the ECO on b12's placement (`runs/close_10.rst`,
+  `runs/eco_3.rst`; its flow is written by `trials/tree_3/make_b13_flow.sh`): SIGNOFF PASS for `close_10` (29
+  checks) and `eco_3` (30 checks), every project check and `make check-eco` passing, every target met. Against
+  `close_9`, `close_10` has insertion 3.351–3.910 against 4.026–4.557 ns, clock network 13.634 against 13.815 mW,
+  standard cells 51.443 against 51.636 mW, setup +0.469 against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM
+  lead 1.286 against 1.925 ns, and idle 8.91% against 7.95%, since the trunk's lines run ahead of every gate and
+  toggle in idle too. The ECO's skew is 0.586 ns (0.601 on `eco_2`). Declaring `close_10` and `eco_3` as release
+  1.1's layouts still needs the flow change on main with `runs/signoff.csv` from b13 (kept as
+  `trials/tree_3/b13_signoff.csv`), the hand-off views, the integration notes, the specification's Clock tree
+  section, and `make signoff` from an empty build folder in one go on that commit, so that the one-go figure of
+  `signoff_4` holds for them too. Until then the item stands in `signoff/pending` as a row of the project's own
+  (`clock-plan:trunk`), which sign-off neither judges nor prints: a `--release` run of the frozen design with
+  that row in the list gave SIGNOFF PASS (run `pending_1`).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
