@@ -76,7 +76,8 @@ The record check was not applicable because that run wrote its figures (kept as
 typical, static IR drop 0.212% on ``VDD`` and 0.164% on ``VSS``, the worst data pin 0.473 ns against 0.5, the
 worst clock pin 126.9 ps at typical, port registers within 0.231 ns of the mean at slow. The rtl check passed at
 eight jobs (14,033 of 14,042 registers proved, all 1,402 macro inputs). The project's checks all pass
-(``make check-project``, 18 min).
+(``make check-project``, 18 min). ``make release`` in the b13 checkout, with that record, gave SIGNOFF PASS
+for both layouts (run ``release_3``, 30 and 31 checks, 33 min 42 s; ``runs/release_3.txt``).
 
 Final layout against ``close_9``
 --------------------------------

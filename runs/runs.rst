@@ -407,3 +407,14 @@ made the run.
      - 0
      - as ``close_10``
      - ``eco_3.rst``
+   * - release_3
+     - as ``close_10``, with ``trials/tree_3/b13_signoff.csv`` as the record
+     - ``make release`` on ``close_10`` and ``eco_3`` (33 min 42 s): SIGNOFF PASS with ``--release`` for both (30 and
+       31 checks, the record check among them); not a release
+     - +0.469, ECO +0.340
+     - 0
+     - met
+     - 0
+     - 0
+     - as ``close_10``
+     - ``release_3.txt``

@@ -142,17 +142,17 @@ Open:
   (skew 0.412 against 0.424 ns, insertion 3.332–3.744 against 4.174–4.597 ns, clock network 13.626 against 13.794
   mW). Build b13 took it through routing, repair and the ECO on b12's placement (`runs/close_10.rst`,
   `runs/eco_3.rst`; its flow is written by `trials/tree_3/make_b13_flow.sh`): SIGNOFF PASS for `close_10` (29
-  checks) and `eco_3` (30 checks), every project check and `make check-eco` passing, every target met. Against
-  `close_9`, `close_10` has insertion 3.351–3.910 against 4.026–4.557 ns, clock network 13.634 against 13.815 mW,
-  standard cells 51.443 against 51.636 mW, setup +0.469 against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM
-  lead 1.286 against 1.925 ns, and idle 8.91% against 7.95%, since the trunk's lines run ahead of every gate and
-  toggle in idle too. The ECO's skew is 0.586 ns (0.601 on `eco_2`). Declaring `close_10` and `eco_3` as release
-  1.1's layouts still needs the flow change on main with `runs/signoff.csv` from b13 (kept as
-  `trials/tree_3/b13_signoff.csv`), the hand-off views, the integration notes, the specification's Clock tree
-  section, and `make signoff` from an empty build folder in one go on that commit, so that the one-go figure of
-  `signoff_4` holds for them too. Until then the item stands in `signoff/pending` as a row of the project's own
-  (`clock-plan:trunk`), which sign-off neither judges nor prints: a `--release` run of the frozen design with
-  that row in the list gave SIGNOFF PASS (run `pending_1`).
+  checks) and `eco_3` (30 checks), every project check and `make check-eco` passing, every target met, and `make
+  release` on them passing (run `release_3`). Against `close_9`, `close_10` has insertion 3.351–3.910 against
+  4.026–4.557 ns, clock network 13.634 against 13.815 mW, standard cells 51.443 against 51.636 mW, setup +0.469
+  against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM lead 1.286 against 1.925 ns, and idle 8.91% against
+  7.95%, since the trunk's lines run ahead of every gate and toggle in idle too. The ECO's skew is 0.586 ns
+  (0.601 on `eco_2`). Declaring `close_10` and `eco_3` as release 1.1's layouts still needs the flow change on
+  main with `runs/signoff.csv` from b13 (kept as `trials/tree_3/b13_signoff.csv`), the hand-off views, the
+  integration notes, the specification's Clock tree section, and `make signoff` from an empty build folder in one
+  go on that commit, so that the one-go figure of `signoff_4` holds for them too. Until then the item stands in
+  `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor prints:
+  a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
