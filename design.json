@@ -70,7 +70,8 @@
       "+test=bunch_cases",
       "+test=det_fail",
       "+test=registers",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=seed_gaps"
     ]
   },
   "spec": "doc/spec.rst",

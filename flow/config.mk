@@ -109,6 +109,14 @@ export CTS_BUF_DISTANCE = 400
 # 1.0's tree) only add capacitance to the tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -dont_use_dummy_load
+# The trunk (clock_trunk.tcl) and the early feeds of deep gates (clock_feed.tcl): drive-8 repeaters every
+# TRUNK_SPACING um, groups of at most eight taps within TRUNK_LEAF_SPAN um on one net, unit gates whose registers
+# lie more than TRUNK_DEEP ns below them on lines of their own from the root, and lower gates whose registers lie
+# more than FEED_DEEP ns below them fed from the top of their unit gate's net.
+export TRUNK_SPACING = 400
+export TRUNK_LEAF_SPAN = 150
+export TRUNK_DEEP = 1.5
+export FEED_DEEP = 0.9
 export CLOCK_SLEW_TARGET = 0.19
 export CLOCK_BALANCE_TOLERANCE = 0.1
 # Tree nets at the slow corner on the placement estimate: the limit for every net, and the sizing targets for the

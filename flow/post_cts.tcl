@@ -1,6 +1,11 @@
 # EARLY SRAM CLOCK BRANCH
 source $::env(FLOW_DIR)/sram_clock.tcl
 
+# THE BUILDER'S DELAY CHAINS OUT
+# Branches are matched by the topology below (early feeds, trunk) and by the skew balance, not by the builder's
+# chains of delay buffers.
+source $::env(FLOW_DIR)/clock_unchain.tcl
+
 # CLOCK NET FANOUT
 source $::env(FLOW_DIR)/clock_repair.tcl
 
@@ -9,6 +14,14 @@ source $::env(FLOW_DIR)/clock_repair.tcl
 # before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# EARLY FEEDS FOR DEEP GATES
+source $::env(FLOW_DIR)/clock_feed.tcl
+estimate_parasitics -placement
+
+# TRUNK FROM THE CLOCK PIN
+source $::env(FLOW_DIR)/clock_trunk.tcl
 estimate_parasitics -placement
 
 # LATE BRANCHES AND LEAF SLEW

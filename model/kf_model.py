@@ -421,8 +421,6 @@ class Block:
     def verdict(self, tag):
         if self.last_seed is not None and older(tag, self.last_seed):
             return "drop"
-        if self.last_closed is not None and 3 <= (tag - self.last_closed) % 64 <= 31:
-            return "drop"
         for bank in self.banks:
             if bank.state == CLOSED and bank.tag == tag:
                 return bank

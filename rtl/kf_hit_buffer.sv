@@ -425,15 +425,9 @@ module kf_hit_buffer (
   assign any_bank_match = ((bank_state[0] != BANK_FREE) && (bank_tag[0] == head_tag))
                         | ((bank_state[1] != BANK_FREE) && (bank_tag[1] == head_tag));
 
-  logic [5:0] ahead;
-
-  assign ahead = head_tag - last_closed;
-
   always_comb begin
     head_bank = closed_match[1];
     if (last_seed_valid && older(head_tag, last_seed)) begin
-      head_verdict = VERDICT_DROP;
-    end else if (last_closed_valid && (ahead >= 6'd3) && (ahead <= 6'd31)) begin
       head_verdict = VERDICT_DROP;
     end else if (|closed_match) begin
       head_verdict = VERDICT_BANK;
