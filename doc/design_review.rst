@@ -81,9 +81,11 @@ names a test or run that does not exist yet.
        seed link lagging more than a bunch loses seeds, and tags wrap.
      - serious
      - A waiting seed holds no bank. Release needs a seed of a later bunch.
-       Seeds beyond the tag window are dropped and counted.
-     - Bench run ``bunch_cases`` (lagging seeds, seed far ahead, wrapped tag,
-       idle streams).
+       A seed waits for its own bunch up to 31 bunches ahead, whatever the
+       bunches between carried. Out-of-order seeds are dropped and counted.
+     - Bench runs ``bunch_cases`` (lagging seeds, seed far ahead, wrapped tag,
+       idle streams) and ``seed_gaps`` (bunches with hits and no seeds, empty
+       bunches before a seed).
    * - DR-9
      - With only two bunches in flight, four-seed bunches of 256 hits reach
        one seed per 97 cycles, not 64.

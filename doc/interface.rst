@@ -135,9 +135,15 @@ Ordering
   seed waits until its bunch is closed (a hit of a later bunch, or
   ``IDLE_TIMEOUT`` cycles with no hit), so seeds arriving first are held, and
   hits arriving after the bunch closed are dropped and counted.
-* Bunches must come in tag order on each stream. A seed older than the last
-  seed taken, or more than two bunches ahead of the newest closed bunch, is
-  dropped and counted.
+* Bunches must come in tag order on each stream, and a bunch may carry hits
+  and no seeds, seeds and no hits, or nothing. A seed up to 31 bunches ahead of
+  the newest closed bunch waits for its own bunch. A seed older than the last
+  seed taken is dropped and counted.
+* A seed that comes after a seed of a later bunch is out of order and is
+  dropped once the later seed is taken. Seeds with tags t, t + 10 and t thus
+  lose the second seed of bunch t. The later seed, while it waits at the head,
+  also frees bunch t's bank as soon as no seed in the block is bound to it or
+  holds its tag.
 * Hits run at most two bunches ahead of the seeds. The hit stream stalls until
   a seed of a later bunch is presented.
 * When a seed's bunch closes with no hits, the seed runs without hits and still
@@ -449,7 +455,8 @@ Where requests meet
 * ``clear_counters`` in the cycle of a counted event: the counter reads 0
   afterwards, and the event is lost.
 * Hits and seeds of the same bunch: a seed is never bound to a bunch before it
-  closes, so all of the bunch's hits that are taken are searched.
+  closes, so all of the bunch's hits that are taken are searched for every seed
+  that keeps tag order (Ordering).
 * A reset during a handshake: see below.
 
 Resets

@@ -234,20 +234,22 @@ For the head seed with tag ``s``, in this order:
 1. If a seed has been accepted since the last reset or flush and ``s`` is
    older than the last accepted seed's tag, the seed is out of order. It is
    dropped and counted (``seeds_dropped``). A dropped seed does not move the
-   last tag, so one stray seed far ahead cannot make the seeds after it look
-   out of order.
-2. If ``last_closed`` is valid and ``(s - last_closed) mod 64`` is 3 to 31, the
-   seed is more than two bunches ahead of the hits. It is dropped and counted.
-3. If a closed bank has tag ``s``, the seed is accepted and bound to that bank.
-4. If ``last_closed`` is valid and ``s`` is not later than it, the bunch closed
+   last tag.
+2. If a closed bank has tag ``s``, the seed is accepted and bound to that bank.
+3. If ``last_closed`` is valid and ``s`` is not later than it, the bunch closed
    with no hits. The seed is accepted with no bank and runs without hits.
-5. Otherwise the seed waits. A filling bank with tag ``s`` is closed by its
+4. Otherwise the seed waits. A filling bank with tag ``s`` is closed by its
    timeout or by a later hit. If no bank has tag ``s``, the idle counter restarts
    when the seed reaches the head. If the counter reaches ``IDLE_TIMEOUT``
    with no hit taken, ``last_closed`` becomes ``s`` (the bunch is empty), and a
    filling bank, if any, closes first.
 
-A seed for a later bunch waits at the head and holds no bank.
+A seed for a later bunch waits at the head and holds no bank. It may lie up to
+31 bunches ahead of ``last_closed``, whatever the bunches between carried.
+While it waits, it releases the closed banks of earlier bunches, so their hits
+make way for the hits of the bunches between, which fill and close in turn
+until its own bunch closes. A seed 32 or more bunches ahead lies outside the
+tag window and reads as older, so rules 1 and 3 decide it.
 
 Bank release
 ~~~~~~~~~~~~
@@ -259,7 +261,9 @@ A closed bank with tag ``b`` becomes free when all of these hold:
 * the head seed is valid and its tag is later than ``b``.
 
 Because release needs a seed of a later bunch, hits run at most two bunches
-ahead of seeds, and tags stay unambiguous while traffic flows. Between fills,
+ahead of seeds, and tags stay unambiguous while traffic flows. A seed of a later bunch at the head also
+releases the bank of a bunch whose seeds have not all arrived. Seeds of that
+bunch that come after it are out of order and are dropped (rule 1). Between fills,
 when the links pause for longer than 31 bunch periods, tags can wrap. Software
 then writes ``flush`` in ``CONTROL`` before either link restarts. A flush frees
 both banks, clears ``last_closed`` and the last seed tag, and takes effect only
