@@ -58,8 +58,11 @@ layout: closed
 ECO_CHECKS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics CHECK_WORK=build/checks_eco \
   CHECK_SKEW_LIMIT=-
 
+# SIGNOFF_FLAGS=--record writes both layouts' figures to runs/signoff.csv, for a new layout.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS); status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k check-project; checks=$$?; \
 	$(MAKE) --no-print-directory eco; eco=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; eco_status=$$?; \

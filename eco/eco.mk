@@ -31,7 +31,8 @@ eco: eco-kit
 
 # SIGN-OFF AND CHECKS OF THE ECO
 eco-signoff:
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(ECO_VARS) -D results=$(ECO_RESULTS) --out $(ECO_SIGNOFF_RUN)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(ECO_VARS) -D results=$(ECO_RESULTS) $(SIGNOFF_FLAGS) \
+	  --out $(ECO_SIGNOFF_RUN)
 
 check-eco:
 	CHECK_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_banned_cells.tcl; banned=$$?; \
