@@ -1017,40 +1017,54 @@ Most of the tree's power is in its buffers and wires, and most of that in the
 leaves, since every leaf buffer toggles with its registers. The tree is built in
 the tree stage (``flow/post_cts.tcl``) in this order:
 
-1. The tree builder builds the whole tree, gated branches balanced against
-   each other by its delay chains, with no dummy loads. Trunks and long
-   branches are buffered with ``sg13g2_buf_8`` every 400 um (see below).
-2. The SRAM branch is built (see below), and every net over eight sinks gets a
-   copy of its driver beside the farther half of its sinks.
-3. Branches that hang from a delay chain and arrive more than 0.1 ns after the
-   mean are connected higher up their chain (``flow/clock_balance.tcl``), and
-   leaf buffers over 0.19 ns at their sinks are made stronger.
-4. Each clock port gets a drive-8 buffer at the pin. The SDC drives the ports
+1. The tree builder builds the whole tree with no dummy loads. Long branches
+   are buffered with ``sg13g2_buf_8`` every 400 um (see below).
+2. The SRAM branch is built (see below). The builder's delay chains, with
+   which it matches gated branches to each other, are taken out, each delay
+   buffer's loads going onto its input net (``flow/clock_unchain.tcl``). Every
+   net over eight sinks gets a copy of its driver beside the farther half of
+   its sinks.
+3. Each lower clock gate whose registers lie more than 0.9 ns below its own
+   clock pin is taken off the builder's net and fed from the top of its unit
+   gate's net (``flow/clock_feed.tcl``). The builder treats a lower gate as one
+   more sink of the unit gate's net, so a gate with a deep subtree of its own
+   would get the clock as late as a register there, and every other branch
+   would then be delayed to match it.
+4. The builder's top of the tree, from the clock pin down to the first clock
+   gates and the ungated registers, is replaced by a trunk
+   (``flow/clock_trunk.tcl``). Unit gates whose registers lie more than 1.5 ns
+   below them get a line of their own from the root buffer at the pin, so the
+   deepest subtrees start first. The other taps get a tree of lines by
+   recursive halving, each half fed at its centroid. Feeds and trunk are
+   drive-8 repeated lines, with repeaters every 400 um and groups of at most
+   eight taps within 150 um on one net.
+5. Leaf buffers over 0.19 ns at their sinks are made stronger
+   (``flow/clock_balance.tcl``).
+6. Each clock port gets a drive-8 buffer at the pin. The SDC drives the ports
    from a drive-2 cell, and the builder's first buffer was 650 um away.
-5. Every net of the tree is brought to 0.25 ns at slow on the placement
+7. Every net of the tree is brought to 0.25 ns at slow on the placement
    estimate (``flow/clock_slew.tcl``). A clock gate (drive 1) whose net misses
    it gets a drive-8 buffer beside it, so that no gate drives a long wire. A
    buffer is copied beside the farther half of its sinks, or repeated halfway
    to a lone far sink.
-6. Each leaf buffer is set to the smallest drive whose registers see at most
-   0.15 ns at slow, and each buffer inside a delay chain to drive 2
-   (``flow/clock_sizing.tcl``). Buffers that drive wires into the tree keep
+8. Each leaf buffer is set to the smallest drive whose registers see at most
+   0.15 ns at slow (``flow/clock_sizing.tcl``). Buffers that drive wires into the tree keep
    drive 8, because a weaker one slows the edge at every buffer below it.
-7. Registers that arrive more than 0.30 ns before the latest register are
+9. Registers that arrive more than 0.30 ns before the latest register are
    delayed at the highest net whose whole subtree can take the delay, by one
    ``sg13g2_buf_2`` beside the net's driver for each 0.12 ns
    (``flow/clock_skew.tcl``). Registers that hang straight on a net beside
    subtrees that cannot take it get a delayed buffer of their own. Only
    whole stages that fit under the latest arrival are added, so the latest
    never moves and the balance stops up to one stage short of its window.
-8. New buffers are legalized, steps 5 and 7 run again, and step 5 once more.
-   The tree's cells are then held in place while timing repair's hold buffers
-   are legalized.
-9. In each round of the post-route repair, early registers are delayed again
-   in the same way on sign-off's extraction, to a 0.42 ns window
-   (``flow/clock_skew_routed.tcl``). Routing spreads the registers again,
-   because the long upper nets come out faster than estimated: on build b11
-   skew went from 0.584 ns at the tree stage to 0.790 ns after routing.
+10. New buffers are legalized, steps 7 and 9 run again, and step 7 once more.
+    The tree's cells are then held in place while timing repair's hold buffers
+    are legalized.
+11. In each round of the post-route repair, early registers are delayed again
+    in the same way on sign-off's extraction, to a 0.42 ns window
+    (``flow/clock_skew_routed.tcl``). Routing spreads the registers again,
+    because the long upper nets come out faster than estimated: on build b11
+    skew went from 0.584 ns at the tree stage to 0.790 ns after routing.
 
 The limits on the final layout, with sign-off's extraction, are:
 
@@ -1063,7 +1077,7 @@ The limits on the final layout, with sign-off's extraction, are:
   0.5 ns of their clock's mean arrival at every corner.
 * The SRAM lead, below, at least 1.0 ns at slow.
 
-The tree-stage targets of steps 5 to 7 leave room for what routing and
+The tree-stage targets of steps 7 to 9 leave room for what routing and
 extraction add. On release 1.0 skew went from 0.88 ns at the tree stage to
 0.97 ns after routing and 1.24 ns on the final layout, mostly through
 clock-pin buffers that the post-route repair put on register pins over
