@@ -381,11 +381,41 @@ def test_late_hits_and_skipped_bunch():
 def test_seed_drops():
     block = configured_block()
     block.run([hit(10), hit(11)])
-    rois, counters = block.run([seed(10), seed(14), seed(9)])
-    assert counters["seeds_dropped"] == 2 and counters["seeds_accepted"] == 1 and len(rois) == 4
-    # A dropped seed does not move the last tag, so seed 12 is in order and waits for its bunch
-    block.run([seed(30), seed(12)])
-    assert block.read_reg(kf_model.COUNTER_BASE + 4) == 3 and len(block.seed_queue) == 1
+    rois, counters = block.run([seed(10), seed(9)])
+    assert counters["seeds_dropped"] == 1 and counters["seeds_accepted"] == 1 and len(rois) == 4
+    # A dropped seed does not move the last tag, so seed 30 is in order and waits for its bunch
+    block.run([seed(50), seed(30)])
+    assert block.read_reg(kf_model.COUNTER_BASE + 4) == 2 and len(block.seed_queue) == 1
+
+
+def test_seed_far_ahead_waits():
+    block = configured_block()
+    block.run([hit(10), hit(11)])
+    rois, counters = block.run([seed(14), seed(12)])
+    assert rois == [] and counters["seeds_dropped"] == 0 and len(block.seed_queue) == 2
+    assert [bank.state for bank in block.banks] == [kf_model.FREE, kf_model.FILLING]
+    rois, counters = block.run([("idle",)])
+    assert len(rois) == 4 and block.trace[-1]["candidates"] is None and block.last_closed == 14
+    assert counters["seeds_accepted"] == 1 and counters["seeds_dropped"] == 1
+
+
+def test_seed_ahead_of_stalled_hits_frees_banks():
+    block = configured_block()
+    block.run([hit(tag, azimuth=100 * tag) for tag in range(20, 25)])
+    assert block.last_closed == 21 and len(block.hit_queue) == 3
+    assert block.read_reg(kf_model.STATUS) == 0x000A0000
+    rois, counters = block.run([seed(24), ("idle",)])
+    assert len(rois) == 4 and counters["seeds_dropped"] == 0 and counters["hits_stored"] == 5
+    assert block.trace[-1]["candidates"] is not None
+
+
+def test_seed_after_empty_bunches_waits_for_its_hit():
+    block = configured_block()
+    block.run([hit(62), ("idle",), seed(1)])
+    assert block.last_closed == 62 and len(block.seed_queue) == 1
+    rois, counters = block.run([hit(1, layer=3), ("idle",)])
+    assert len(rois) == 4 and counters["seeds_dropped"] == 0 and counters["hits_stored"] == 2
+    assert block.trace[-4]["candidates"] is not None
 
 
 def test_hits_wait_for_bank_release():
