@@ -548,14 +548,22 @@ def bunch_cases():
     session.traffic(events)
     session.check()
 
-    # a seed far ahead is dropped and moves nothing, then an out-of-order seed
+    # a seed far ahead waits until the idle time declares its bunch empty and
+    # runs without hits, so the seeds of bunch 43 behind it and a later older
+    # seed are out of order
     far = kf_model.pack_seed(46, 0, 0, 0x2000, 0)
     seeds43, hits43 = make_bunch(generator, 43, 3, 12)
     older_seed = kf_model.pack_seed(41, 0, 0, 0x2000, 0)
-    session.traffic(seeds_of([far]) + hits_of(hits43) + seeds_of(seeds43) + [("idle",)] + seeds_of([older_seed]))
+    before = dict(session.block.counters)
+    produced = session.traffic(seeds_of([far]) + hits_of(hits43) + seeds_of(seeds43) + [("idle",)]
+                               + seeds_of([older_seed]))
     session.check()
     session.counters()
-    assert session.block.counters["seeds_dropped"] == 2
+    counters = session.block.counters
+    assert counters["seeds_dropped"] == 4 and counters["seeds_accepted"] == before["seeds_accepted"] + 1
+    assert counters["hits_stored"] == before["hits_stored"] + len(hits43)
+    assert [kf_model.unpack_roi(word)["tag"] for word in produced] == [46] * 4
+    assert session.block.trace[-1]["candidates"] is None and session.block.last_closed == 46
 
     # flush again, and tags restart low
     session.write(kf_model.CONTROL, 0x3)
