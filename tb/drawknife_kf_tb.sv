@@ -29,6 +29,7 @@ module drawknife_kf_tb;
   localparam logic [7:0] OP_MONITOR = 8'h17;
   localparam logic [7:0] OP_HIT_REPEAT = 8'h18;
   localparam logic [7:0] OP_HIT_AFTER_REQUEST = 8'h19;
+  localparam logic [7:0] OP_HIT_READY = 8'h1A;
 
   localparam logic [1:0] ITEM_WORD = 2'd0;
   localparam logic [1:0] ITEM_PAUSE = 2'd1;
@@ -732,6 +733,12 @@ module drawknife_kf_tb;
           idle_end_ns = longint'($realtime);
         end
         OP_READY: roi_ready_mode = int'(arg);
+        OP_HIT_READY: begin
+          repeat (data) begin
+            @(negedge clk);
+            if (hit_ready !== arg[0]) fail($sformatf("hit_ready %b, expected %b", hit_ready, arg[0]));
+          end
+        end
         OP_MONITOR: begin
           if (arg[0]) begin
             monitor_stop = 1'b0;
@@ -1135,6 +1142,7 @@ module drawknife_kf_tb;
       "det_fail": run_program("det_fail");
       "registers": run_program("registers");
       "monitor": run_program("monitor");
+      "seed_gaps": run_program("seed_gaps");
       default: fail({"unknown test ", test_name});
     endcase
     repeat (200) @(negedge clk);
