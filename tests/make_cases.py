@@ -16,7 +16,7 @@ OP = {
     "HIT_PAUSE": 0x06, "SEED_PAUSE": 0x07, "DRAIN": 0x08, "CHECK": 0x09, "TIMEOUT": 0x0A,
     "WAIT": 0x0B, "POLL": 0x0C, "RESET": 0x0D, "PHASE": 0x0E, "SEED_AFTER_HITS": 0x10,
     "TAKEN": 0x11, "ARM": 0x12, "SCRATCH": 0x13, "GAPS": 0x14, "IDLE_WINDOW": 0x15,
-    "READY": 0x16, "MONITOR": 0x17, "HIT_REPEAT": 0x18, "HIT_AFTER_REQUEST": 0x19,
+    "READY": 0x16, "MONITOR": 0x17, "HIT_REPEAT": 0x18, "HIT_AFTER_REQUEST": 0x19, "HIT_READY": 0x1A,
 }
 MARK_START = 0x1
 MARK_END = 0x2
@@ -606,6 +606,125 @@ def bunch_cases():
     return session.save()
 
 
+# SEED GAPS
+def model_probe(session, events):
+    """The reference model alone, with the session's constants and geometry."""
+    block = kf_model.Block(4)
+    block.registers = dict(session.block.registers)
+    block.geometry = list(session.block.geometry)
+    rois, _ = block.run(events)
+    return block, rois
+
+
+def window_hit(session, seed, layer):
+    """A hit of the seed's bunch a few LSB from the centre of its predicted window."""
+    tag = kf_model.unpack_seed(seed)["tag"]
+    alone, _ = model_probe(session, seeds_of([seed]) + [("idle",)])
+    record = next(record for record in alone.trace if record["layer"] == layer)
+    centre_p = record["predicted"]["X_P"] & 0xFFFF
+    centre_z = record["predicted"]["X_Z"]
+    assert record["bounds"]["half_p"] > 3 and record["bounds"]["half_z"] > 5
+    return kf_model.pack_hit(layer, tag, (centre_p + 3) & 0xFFFF, (centre_z - 5) & 0xFFFF)
+
+
+def layer3_search(block, seed):
+    return next(record for record in block.trace if record["seed"]["tag"] == kf_model.unpack_seed(seed)["tag"]
+                and record["layer"] == 3)
+
+
+def placed_hit_found(session, events, seed, placed):
+    """Runs the events with and without the placed hit and checks that the seed's
+    layer-3 search takes it and that it changes the ROIs."""
+    found, with_hit = model_probe(session, events)
+    _, without_hit = model_probe(session, [event for event in events if event != ("hit", placed)])
+    assert found.counters["seeds_dropped"] == 0 and found.counters["seeds_accepted"] == 1
+    assert len(with_hit) == 4
+    search = layer3_search(found, seed)
+    assert search["found"] and search["hit"] == placed & FULL, "the layer-3 search missed the placed hit"
+    assert sorted(with_hit) != sorted(without_hit), "the placed hit does not change the ROIs"
+    return with_hit
+
+
+def seed_gaps():
+    session = Session("seed_gaps")
+    generator = np.random.default_rng(22)
+    session.configure({kf_model.IDLE_TIMEOUT: 150})
+    session.emit("GAPS", flags=GAPS_HITS, arg=0, data=100)
+
+    # five bunches of hits back to back and no seeds, then a seed of the last
+    first = 20
+    last = first + 4
+    (track,), _ = detector.bunch(generator, last, 1)
+    seed = track.seed
+    placed = window_hit(session, seed, 3)
+    hits = []
+    for tag in range(first, last + 1):
+        hits += detector.noise_hits(generator, tag, 20)
+    hits.insert(len(hits) - int(generator.integers(0, 21)), placed)
+    events = hits_of(hits) + seeds_of([seed]) + [("idle",)]
+    expected = placed_hit_found(session, events, seed, placed)
+
+    # hits of the first two bunches fill both banks, and the third waits
+    assert not session.model_run(hits_of(hits))
+    assert session.block.read_reg(kf_model.STATUS) == 0x000A0000
+    assert session.block.last_closed == first + 1
+    assert session.block.counters["hits_stored"] == 40
+    session.push(hits_of(hits))
+    session.emit("WAIT", arg=400)
+    session.emit("HIT_READY", arg=0, data=16)
+    session.read(kf_model.STATUS, expected=0x000A0000)
+    session.counters()
+
+    # the seed waits, frees both banks and runs once its bunch closes
+    produced = session.model_run(seeds_of([seed]) + [("idle",)])
+    assert sorted(produced) == sorted(expected)
+    session.expect(produced)
+    session.push(seeds_of([seed]))
+    session.emit("WAIT", arg=32)
+    session.read(counter_address(1), expected=0)
+    session.push([("idle",)])
+    session.check()
+    session.counters()
+    counters = session.block.counters
+    assert counters["seeds_accepted"] == 1 and counters["seeds_dropped"] == 0 and counters["rois_emitted"] == 4
+    assert counters["hits_stored"] == len(hits) and counters["hits_late"] == 0
+
+    # flush, clear the counters and shorten the idle time
+    session.write(kf_model.CONTROL, 0x3)
+    session.poll(kf_model.STATUS, 0, 0xF0003)
+    session.write(kf_model.CONTROL, 0)
+    session.write(kf_model.IDLE_TIMEOUT, 120)
+    session.write(kf_model.CONTROL, 0x5)
+
+    # one hit closed by time, two empty crossings, then a seed before its hit,
+    # through the tag wrap
+    first = 62
+    last = (first + 3) % 64
+    (track,), _ = detector.bunch(generator, last, 1)
+    seed = track.seed
+    placed = window_hit(session, seed, 3)
+    lone = detector.noise_hits(generator, first, 1)
+    events = hits_of(lone) + [("idle",)] + seeds_of([seed]) + hits_of([placed]) + [("idle",)]
+    expected = placed_hit_found(session, events, seed, placed)
+
+    session.traffic(hits_of(lone) + [("idle",)])
+    assert session.block.last_closed == first
+    produced = session.model_run(seeds_of([seed]) + hits_of([placed]) + [("idle",)])
+    assert sorted(produced) == sorted(expected)
+    session.expect(produced)
+    session.push(seeds_of([seed]))
+    session.emit("DRAIN")
+    session.push(hits_of([placed]))
+    session.read(counter_address(1), expected=0)
+    session.push([("idle",)])
+    session.check()
+    session.counters()
+    counters = session.block.counters
+    assert counters["seeds_accepted"] == 1 and counters["seeds_dropped"] == 0 and counters["rois_emitted"] == 4
+    assert counters["hits_stored"] == 2
+    return session.save()
+
+
 # DETERMINANT FLOOR
 def det_fail():
     session = Session("det_fail")
@@ -929,7 +1048,7 @@ def registers():
 
 
 BUILDERS = (workload, two_seed, full_bins, backpressure, core_reset, reg_reset, both_resets, bunch_cases,
-            det_fail, registers, monitor)
+            det_fail, registers, monitor, seed_gaps)
 
 
 def main(folder=CASES):
