@@ -687,7 +687,7 @@ core reset clear them.
    * - ``seeds_accepted``
      - seeds loaded into a context
    * - ``seeds_dropped``
-     - seeds out of order or beyond the tag window
+     - seeds out of order
    * - ``hits_stored``
      - hits written to a bank
    * - ``hits_late``
