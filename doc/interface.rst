@@ -120,6 +120,8 @@ Once the block raises ``roi_valid`` it holds the word until it is taken.
 * ``hit_ready`` and ``seed_ready`` are low during a core reset and while
   ``CONTROL.enable`` is 0. ``hit_ready`` is also low while a hit of a new bunch
   waits for a free bank, and ``seed_ready`` while the seed stage holds two seeds.
+* ``hit_ready`` falls one cycle after the waiting hit is taken, so one more hit
+  is taken and held behind it. Neither hit is lost.
 * ``roi_valid`` is low during a core reset.
 
 Ordering
