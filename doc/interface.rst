@@ -159,8 +159,10 @@ the block then drops ``reg_ack``. ``reg_rdata`` holds its value until the next
 read completes. Addresses are byte addresses of 32-bit words, and bits 1:0 are
 ignored.
 
-An access takes about 8 to 18 ``reg_clk`` cycles, mostly synchronizer delay.
-A geometry RAM access waits at most eight ``clk`` cycles for a free cycle.
+An access takes 6 to 10 ``reg_clk`` cycles from ``reg_req`` rising to
+``reg_ack`` rising. A register access takes 6, a geometry RAM write 6 to 9 and
+a geometry RAM read 7 to 10, because a geometry RAM access waits up to eight
+``clk`` cycles for a free cycle.
 
 Register map
 ~~~~~~~~~~~~
