@@ -475,7 +475,8 @@ Resets
      - 16 ``reg_clk`` cycles (400 ns)
      - Drops ``reg_ack`` and the request. An access that the core has taken is
        completed exactly once, and its result is not reported. Requests are
-       taken again from the first ``reg_clk`` edge after it ends.
+       taken again from the first ``reg_clk`` edge after it ends. It clears
+       ``reg_rdata`` to 0.
 
 Both resets may be asserted at any time and together. The first access after a
 reset ends behaves as any other.
