@@ -308,7 +308,8 @@ geometry RAM. A register-port reset leaves them alone.
      -
      - RW
      - 256
-     - ``clk`` cycles without a hit that close a bunch
+     - a bunch closes ``IDLE_TIMEOUT`` + 2 ``clk`` cycles after its last hit
+       is taken
    * - ``DET_FLOOR``
      - 31:0
      -

@@ -219,12 +219,21 @@ Hit rules, for a hit with tag ``t`` at the port register:
    free bank, the hit waits in the port register and ``hit_ready`` stays low
    until a bank is released.
 
-A bunch also closes by time. The idle counter counts cycles since the last hit
-that was taken, and restarts at the hit. It is held at 0 while a hit waits in
-the port register, so a bunch whose first hit waits for a bank is never
-declared empty. When it reaches ``IDLE_TIMEOUT``, a
-filling bank closes and ``last_closed`` takes its tag. The same counter also
-closes an empty bunch, as described under seed rules.
+A bunch also closes by time. The idle counter restarts at every hit taken at
+the port, late hits and hits dropped from a full bin included, and it also runs
+while ``enable`` is 0. It is held at 0 while a hit waits in the port register,
+so a bunch whose first hit waits for a bank is never declared empty. A hit of
+the filling bunch taken up to ``IDLE_TIMEOUT`` + 1 cycles after the previous
+hit is stored. If no hit is taken by then, the filling bank closes
+``IDLE_TIMEOUT`` + 2 cycles after the last hit and ``last_closed`` takes its
+tag, so a hit of that bunch taken from then on is late. Cycles are counted
+between the ``clk`` edges that take the hits.
+
+The same counter also closes an empty bunch, as described under seed rules.
+With no hit taken meanwhile, a waiting head seed whose bunch has no bank can be
+accepted with no bank ``IDLE_TIMEOUT`` + 2 cycles after it reaches the head,
+which is ``IDLE_TIMEOUT`` + 2 cycles later than a seed of a closed bunch. These
+counts hold for every value of ``IDLE_TIMEOUT``, 0 included.
 
 Seed rules
 ~~~~~~~~~~
