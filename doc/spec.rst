@@ -214,10 +214,10 @@ Hit rules, for a hit with tag ``t`` at the port register:
 2. If ``last_closed`` is valid and ``t`` is not later than it, the hit is
    dropped and counted (``hits_late``).
 3. Otherwise ``t`` starts a new bunch. A filling bank closes, and
-   ``last_closed`` becomes ``t - 1``. A free bank becomes filling with tag
-   ``t``, its 256 occupancy counters are cleared, and it takes the hit. With no
-   free bank, the hit waits in the port register and ``hit_ready`` stays low
-   until a bank is released.
+   ``last_closed`` becomes ``t - 1`` whether or not a bank was filling. A free
+   bank becomes filling with tag ``t``, its 256 occupancy counters are cleared,
+   and it takes the hit. With no free bank, the hit waits in the port register
+   and ``hit_ready`` stays low until a bank is released.
 
 A bunch also closes by time. The idle counter restarts at every hit taken at
 the port, late hits and hits dropped from a full bin included, and it also runs
