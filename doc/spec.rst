@@ -272,7 +272,9 @@ ahead of seeds, and tags stay unambiguous while traffic flows. Between fills,
 when the links pause for longer than 31 bunch periods, tags can wrap. Software
 then writes ``flush`` in ``CONTROL`` before either link restarts. A flush frees
 both banks, clears ``last_closed`` and the last seed tag, and takes effect only
-while no context is busy and the seed stage is empty. It waits until then.
+while no context is busy and the seed stage is empty. It waits until then. A
+hit that waits for a bank when the flush acts, or reaches the hit rules in that
+cycle, starts its bunch in a freed bank.
 
 Writer and readers never meet on one SRAM. The writer writes only the filling
 bank, and the selector reads only closed banks.
