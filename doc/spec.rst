@@ -558,8 +558,7 @@ ROI generator
 For a ``search`` request the ROI generator computes:
 
 1. ``sigma_p = isqrt(S00)`` and ``sigma_z = isqrt(S11)``, where ``isqrt`` is
-   the floor of the square root of the word taken as unsigned (0 for a negative
-   word).
+   the floor of the square root of the word, and 0 for a negative word.
 2. ``h_p = (N_SIGMA_P x sigma_p) >> 6`` and ``h_z = (N_SIGMA_Z x sigma_z) >> 5``
    (``N_SIGMA`` in Q4.4), each raised to ``H_MIN`` and then limited to
    ``H_MAX`` of its coordinate.
