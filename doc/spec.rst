@@ -629,12 +629,14 @@ The geometry RAM holds two words for each layer and eta bin, at word address
      - Bits 7:0
    * - 0
      - radius (``G_RAD``)
-     - kappa scattering term (``G_QK``)
-     - t scattering term (``G_QT``)
+     - kappa scattering term (``G_QK``, unsigned)
+     - t scattering term (``G_QT``, unsigned)
    * - 1
      - row scale (``G_ROW``, bits 31:16)
      - column scale (``G_COL``, bits 15:0)
      -
+
+``G_QK`` and ``G_QT`` are zero-extended to 16 bits when they are fetched.
 
 Engine reads take priority. A register access to the geometry RAM waits for a
 cycle with no engine read. Because no context fetches in two consecutive turns,
