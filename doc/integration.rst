@@ -272,8 +272,8 @@ time, or both together, and no order between them is required.
      - In the other clock
      - Clears
    * - ``rst_n``
-     - 16 ``clk`` cycles (136 ns)
-     - at least 6 ``reg_clk`` cycles
+     - 16 ``clk`` cycles (136.16 ns)
+     - 5.4 ``reg_clk`` cycles
      - contexts, seed stage, banks, ROI FIFO, constants and counters; the SRAM
        contents are kept
    * - ``reg_rst_n``

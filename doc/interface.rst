@@ -467,7 +467,7 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n``
-     - 16 ``clk`` cycles (136 ns)
+     - 16 ``clk`` cycles (136.16 ns)
      - Clears the core: contexts, seeds held, banks, ROI FIFO, constants and
        counters. ``hit_ready``, ``seed_ready`` and ``roi_valid`` are low
        until it ends. SRAM contents are kept. It never raises ``reg_ack``. A

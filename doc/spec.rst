@@ -673,8 +673,8 @@ pin.
 * A register-port reset drops ``reg_ack`` and the request level. An access
   that the core has already taken is completed exactly once, because the core
   works from its own copy. No new request is taken before the reset ends.
-* The minimum length of ``rst_n`` is 16 ``clk`` cycles (136 ns), which is also
-  at least 6 ``reg_clk`` cycles at the register port's period.
+* The minimum length of ``rst_n`` is 16 ``clk`` cycles (136.16 ns, 5.4
+  ``reg_clk`` cycles).
 * The minimum length of ``reg_rst_n`` is 16 ``reg_clk`` cycles (400 ns), which
   is at least 47 ``clk`` cycles. It covers the longest core access in progress
   (three cycles of synchronizer, eight of geometry wait, the access and the
