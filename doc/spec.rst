@@ -750,18 +750,23 @@ one seed every ``4 T(C) + 2`` cycles. The target is
      - 62
      - 496
 
-From six columns up the step's dependency chain (15 turns) sets the interval,
-so only four to six columns meet the target. Waits for the search add to these
-figures, and the bench measures the real interval. A lane reads at most 16 candidates a search and serves two layers,
-so at full bins a lane is busy at most 2 x (16 + 2) cycles a seed, within the
+From six columns up the step's dependency chain (15 turns) sets the interval.
+Without waits, four to six columns would meet the target. Waits for the search
+add to these figures, and the bench measures the real interval at the four
+columns built, where bench run ``workload`` gives 82.08 cycles a seed (328
+column-cycles). We claim the target at four columns only. Above four, no
+interval is claimed beyond the table's figure without waits.
+
+A lane reads at most 16 candidates a search and serves two layers, so at full
+bins a lane is busy at most 2 x (16 + 2) cycles a seed, within the
 interval at every allowed column count up to six. Occupancy is not the whole
 cost, though. The context that issued a search stops at its ``wait_result``
 row until the result is back, and a waiting row is tried again only at the
 context's next turn, eight cycles later. With full bins the result comes back
 after the ROI generator, up to 16 reads and the chi-square stages, which can be
 later than the rows between ``search`` and ``wait_result`` allow, and then the
-context loses whole turns. The full-bin run measures 98 cycles a seed (392
-column-cycles at four columns) against 82 without waits, that is two lost
+context loses whole turns. Bench run ``full_bins`` measures 98 cycles a seed
+(392 column-cycles at four columns) against 82 without waits, that is two lost
 turns a seed. It reports this figure as information, and the rate target is
 held by the workload run.
 
@@ -769,9 +774,10 @@ The rate holds while a bunch's hits arrive faster than its seeds are processed.
 Hits arrive one per cycle, and a bank is released only when the first seed of a
 later bunch reaches the head. The rate therefore holds when the bunch's hits
 over all layers, plus about 100 cycles of turnaround, fit in
-``(seeds per bunch - 7)`` seed intervals. The workload run uses 48 seeds and up
-to 128 hits a layer a bunch. A second run with two-seed bunches reports its own
-rate as information.
+``(seeds per bunch - 7)`` seed intervals, which no bunch of seven seeds or
+fewer can meet. The workload run uses 48 seeds and up to 128 hits a layer a
+bunch. Bench run ``two_seed``, with two-seed bunches, gives 181.67 cycles a seed
+(727 column-cycles) as information.
 
 ``MAC_COLUMNS`` is set after the first synthesis, within 4 to 8, to the count
 that comes nearest 32,000 placed cells.
