@@ -88,8 +88,9 @@ names a test or run that does not exist yet.
      - With only two bunches in flight, four-seed bunches of 256 hits reach
        one seed per 97 cycles, not 64.
      - serious
-     - The rate is stated for bunch shapes whose hits fit in the seeds' time
-       (see R2-6). A second run reports two-seed bunches.
+     - The rate is stated for bunches whose hits plus turnaround fit in
+       (seeds per bunch - 7) seed intervals, so bunches of seven seeds or
+       fewer are excluded (see R2-6). A second run reports two-seed bunches.
      - Bench runs ``workload`` and ``two_seed``.
    * - DR-10
      - Keeping the prediction without a hit needs both covariances until the
