@@ -69,6 +69,7 @@ every figure equal. The clock-network and standard-cell power split is
 | TopMetal2 spacing | 0 | 0 (no TopMetal2 drawn) | 0 | 0 (no TopMetal2 drawn) | 0 | `scripts/check_tm2_spacing.py` |
 | Instances changed against the frozen design | at most 8% | - | 0.047% (6 added, 53 resized) | - | 0% | sign-off, `scripts/check_eco_share.py` |
 | Ports, logic, pins, pin order, outline against the frozen design | unchanged | - | unchanged | - | unchanged | sign-off frozen |
+| Placed cells | about 32,000 (requirements), corrected in the specification | 125,741 | 125,747 (6 added) | not in the run records | as `close_9` (0% changed) | sign-off placement and frozen checks, `runs/close_8.rst` |
 | Utilization and outline | 54%, aspect at most 1.6 | 54.0% at the floorplan, 1.50, die 2,577.60 x 1,731.24 um; 59.4% after routing | outline unchanged | the same floorplan; 60.2% after routing | outline unchanged | floorplan check, sign-off |
 | Seed interval x `MAC_COLUMNS` | at most 384, for bunches whose hits plus about 100 cycles fit in (seeds per bunch - 7) seed intervals | 82.08 x 4 = 328 (48 seeds a bunch); two-seed bunches 181.67 x 4 = 727, as information | the same RTL | 82.08 x 4 = 328; two-seed bunches 181.67 x 4 = 727 | the same RTL | bench runs `workload` and `two_seed` |
 | Line and branch coverage | 90% each | 99.58%, 98.77% | 99.58%, 98.37% | 99.58%, 98.77% | 99.58%, 98.77% | sign-off, coverage |
