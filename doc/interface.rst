@@ -120,6 +120,8 @@ Once the block raises ``roi_valid`` it holds the word until it is taken.
 * ``hit_ready`` and ``seed_ready`` are low during a core reset and while
   ``CONTROL.enable`` is 0. ``hit_ready`` is also low while a hit of a new bunch
   waits for a free bank, and ``seed_ready`` while the seed stage holds two seeds.
+* ``hit_ready`` falls one cycle after the waiting hit is taken, so one more hit
+  is taken and held behind it. Neither hit is lost.
 * ``roi_valid`` is low during a core reset.
 
 Ordering
@@ -163,8 +165,10 @@ the block then drops ``reg_ack``. ``reg_rdata`` holds its value until the next
 read completes. Addresses are byte addresses of 32-bit words, and bits 1:0 are
 ignored.
 
-An access takes about 8 to 18 ``reg_clk`` cycles, mostly synchronizer delay.
-A geometry RAM access waits at most eight ``clk`` cycles for a free cycle.
+An access takes 6 to 10 ``reg_clk`` cycles from ``reg_req`` rising to
+``reg_ack`` rising. A register access takes 6, a geometry RAM write 6 to 9 and
+a geometry RAM read 7 to 10, because a geometry RAM access waits up to eight
+``clk`` cycles for a free cycle.
 
 Register map
 ~~~~~~~~~~~~
@@ -310,7 +314,8 @@ geometry RAM. A register-port reset leaves them alone.
      -
      - RW
      - 256
-     - ``clk`` cycles without a hit that close a bunch
+     - a bunch closes ``IDLE_TIMEOUT`` + 2 ``clk`` cycles after its last hit
+       is taken
    * - ``DET_FLOOR``
      - 31:0
      -
@@ -469,7 +474,7 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n``
-     - 16 ``clk`` cycles (136 ns)
+     - 16 ``clk`` cycles (136.16 ns)
      - Clears the core: contexts, seeds held, banks, ROI FIFO, constants and
        counters. ``hit_ready``, ``seed_ready`` and ``roi_valid`` are low
        until it ends. SRAM contents are kept. It never raises ``reg_ack``. A
@@ -478,7 +483,8 @@ Resets
      - 16 ``reg_clk`` cycles (400 ns)
      - Drops ``reg_ack`` and the request. An access that the core has taken is
        completed exactly once, and its result is not reported. Requests are
-       taken again from the first ``reg_clk`` edge after it ends.
+       taken again from the first ``reg_clk`` edge after it ends. It clears
+       ``reg_rdata`` to 0.
 
 Both resets may be asserted at any time and together. The first access after a
 reset ends behaves as any other.

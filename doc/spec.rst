@@ -214,17 +214,26 @@ Hit rules, for a hit with tag ``t`` at the port register:
 2. If ``last_closed`` is valid and ``t`` is not later than it, the hit is
    dropped and counted (``hits_late``).
 3. Otherwise ``t`` starts a new bunch. A filling bank closes, and
-   ``last_closed`` becomes ``t - 1``. A free bank becomes filling with tag
-   ``t``, its 256 occupancy counters are cleared, and it takes the hit. With no
-   free bank, the hit waits in the port register and ``hit_ready`` stays low
-   until a bank is released.
+   ``last_closed`` becomes ``t - 1`` whether or not a bank was filling. A free
+   bank becomes filling with tag ``t``, its 256 occupancy counters are cleared,
+   and it takes the hit. With no free bank, the hit waits in the port register
+   and ``hit_ready`` stays low until a bank is released.
 
-A bunch also closes by time. The idle counter counts cycles since the last hit
-that was taken, and restarts at the hit. It is held at 0 while a hit waits in
-the port register, so a bunch whose first hit waits for a bank is never
-declared empty. When it reaches ``IDLE_TIMEOUT``, a
-filling bank closes and ``last_closed`` takes its tag. The same counter also
-closes an empty bunch, as described under seed rules.
+A bunch also closes by time. The idle counter restarts at every hit taken at
+the port, late hits and hits dropped from a full bin included, and it also runs
+while ``enable`` is 0. It is held at 0 while a hit waits in the port register,
+so a bunch whose first hit waits for a bank is never declared empty. A hit of
+the filling bunch taken up to ``IDLE_TIMEOUT`` + 1 cycles after the previous
+hit is stored. If no hit is taken by then, the filling bank closes
+``IDLE_TIMEOUT`` + 2 cycles after the last hit and ``last_closed`` takes its
+tag, so a hit of that bunch taken from then on is late. Cycles are counted
+between the ``clk`` edges that take the hits.
+
+The same counter also closes an empty bunch, as described under seed rules.
+With no hit taken meanwhile, a waiting head seed whose bunch has no bank can be
+accepted with no bank ``IDLE_TIMEOUT`` + 2 cycles after it reaches the head,
+which is ``IDLE_TIMEOUT`` + 2 cycles later than a seed of a closed bunch. These
+counts hold for every value of ``IDLE_TIMEOUT``, 0 included.
 
 Seed rules
 ~~~~~~~~~~
@@ -267,7 +276,9 @@ bunch that come after it are out of order and are dropped (rule 1). Between fill
 when the links pause for longer than 31 bunch periods, tags can wrap. Software
 then writes ``flush`` in ``CONTROL`` before either link restarts. A flush frees
 both banks, clears ``last_closed`` and the last seed tag, and takes effect only
-while no context is busy and the seed stage is empty. It waits until then.
+while no context is busy and the seed stage is empty. It waits until then. A
+hit that waits for a bank when the flush acts, or reaches the hit rules in that
+cycle, starts its bunch in a freed bank.
 
 Writer and readers never meet on one SRAM. The writer writes only the filling
 bank, and the selector reads only closed banks.
@@ -551,8 +562,7 @@ ROI generator
 For a ``search`` request the ROI generator computes:
 
 1. ``sigma_p = isqrt(S00)`` and ``sigma_z = isqrt(S11)``, where ``isqrt`` is
-   the floor of the square root of the word taken as unsigned (0 for a negative
-   word).
+   the floor of the square root of the word, and 0 for a negative word.
 2. ``h_p = (N_SIGMA_P x sigma_p) >> 6`` and ``h_z = (N_SIGMA_Z x sigma_z) >> 5``
    (``N_SIGMA`` in Q4.4), each raised to ``H_MIN`` and then limited to
    ``H_MAX`` of its coordinate.
@@ -623,12 +633,14 @@ The geometry RAM holds two words for each layer and eta bin, at word address
      - Bits 7:0
    * - 0
      - radius (``G_RAD``)
-     - kappa scattering term (``G_QK``)
-     - t scattering term (``G_QT``)
+     - kappa scattering term (``G_QK``, unsigned)
+     - t scattering term (``G_QT``, unsigned)
    * - 1
      - row scale (``G_ROW``, bits 31:16)
      - column scale (``G_COL``, bits 15:0)
      -
+
+``G_QK`` and ``G_QT`` are zero-extended to 16 bits when they are fetched.
 
 Engine reads take priority. A register access to the geometry RAM waits for a
 cycle with no engine read. Because no context fetches in two consecutive turns,
@@ -665,8 +677,8 @@ pin.
 * A register-port reset drops ``reg_ack`` and the request level. An access
   that the core has already taken is completed exactly once, because the core
   works from its own copy. No new request is taken before the reset ends.
-* The minimum length of ``rst_n`` is 16 ``clk`` cycles (136 ns), which is also
-  at least 6 ``reg_clk`` cycles at the register port's period.
+* The minimum length of ``rst_n`` is 16 ``clk`` cycles (136.16 ns, 5.4
+  ``reg_clk`` cycles).
 * The minimum length of ``reg_rst_n`` is 16 ``reg_clk`` cycles (400 ns), which
   is at least 47 ``clk`` cycles. It covers the longest core access in progress
   (three cycles of synchronizer, eight of geometry wait, the access and the
@@ -742,18 +754,23 @@ one seed every ``4 T(C) + 2`` cycles. The target is
      - 62
      - 496
 
-From six columns up the step's dependency chain (15 turns) sets the interval,
-so only four to six columns meet the target. Waits for the search add to these
-figures, and the bench measures the real interval. A lane reads at most 16 candidates a search and serves two layers,
-so at full bins a lane is busy at most 2 x (16 + 2) cycles a seed, within the
+From six columns up the step's dependency chain (15 turns) sets the interval.
+Without waits, four to six columns would meet the target. Waits for the search
+add to these figures, and the bench measures the real interval at the four
+columns built, where bench run ``workload`` gives 82.08 cycles a seed (328
+column-cycles). We claim the target at four columns only. Above four, no
+interval is claimed beyond the table's figure without waits.
+
+A lane reads at most 16 candidates a search and serves two layers, so at full
+bins a lane is busy at most 2 x (16 + 2) cycles a seed, within the
 interval at every allowed column count up to six. Occupancy is not the whole
 cost, though. The context that issued a search stops at its ``wait_result``
 row until the result is back, and a waiting row is tried again only at the
 context's next turn, eight cycles later. With full bins the result comes back
 after the ROI generator, up to 16 reads and the chi-square stages, which can be
 later than the rows between ``search`` and ``wait_result`` allow, and then the
-context loses whole turns. The full-bin run measures 98 cycles a seed (392
-column-cycles at four columns) against 82 without waits, that is two lost
+context loses whole turns. Bench run ``full_bins`` measures 98 cycles a seed
+(392 column-cycles at four columns) against 82 without waits, that is two lost
 turns a seed. It reports this figure as information, and the rate target is
 held by the workload run.
 
@@ -761,9 +778,10 @@ The rate holds while a bunch's hits arrive faster than its seeds are processed.
 Hits arrive one per cycle, and a bank is released only when the first seed of a
 later bunch reaches the head. The rate therefore holds when the bunch's hits
 over all layers, plus about 100 cycles of turnaround, fit in
-``(seeds per bunch - 7)`` seed intervals. The workload run uses 48 seeds and up
-to 128 hits a layer a bunch. A second run with two-seed bunches reports its own
-rate as information.
+``(seeds per bunch - 7)`` seed intervals, which no bunch of seven seeds or
+fewer can meet. The workload run uses 48 seeds and up to 128 hits a layer a
+bunch. Bench run ``two_seed``, with two-seed bunches, gives 181.67 cycles a seed
+(727 column-cycles) as information.
 
 ``MAC_COLUMNS`` is set after the first synthesis, within 4 to 8, to the count
 that comes nearest 32,000 placed cells.
