@@ -135,8 +135,8 @@ Ordering
   kept (the first).
 * Hits and seeds of one bunch may arrive in any order relative to each other. A
   seed waits until its bunch is closed (a hit of a later bunch, or
-  ``IDLE_TIMEOUT`` cycles with no hit), so seeds arriving first are held, and
-  hits arriving after the bunch closed are dropped and counted.
+  ``IDLE_TIMEOUT`` + 2 cycles after its last hit), so seeds arriving first are
+  held, and hits arriving after the bunch closed are dropped and counted.
 * Bunches must come in tag order on each stream, and a bunch may carry hits
   and no seeds, seeds and no hits, or nothing. A seed up to 31 bunches ahead of
   the newest closed bunch waits for its own bunch. A seed older than the last

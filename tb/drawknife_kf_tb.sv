@@ -42,7 +42,7 @@ module drawknife_kf_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 16;
   localparam int REG_ACK_LIMIT = 200;
-  localparam int REG_ACCESS_CYCLES = 18;
+  localparam int REG_ACCESS_CYCLES = 10;
   localparam int STALL_LIMIT = 40000;
 
   typedef struct packed {
