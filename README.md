@@ -26,8 +26,14 @@ at the workload at typical instead of 18.090 (23.6% less), the standard cells 51
 register skew on `clk` at slow is 0.531 ns instead of 1.244. No tree net is over 0.30 ns, and the limit repair
 keeps every data pin under 0.5 ns with a 10% margin, so that the kit update of `eco_2` needed no repair at all.
 
+**The RTL has changed since release 1.1.** At `eca6ffc` a head seed that lies 3 to 31 bunches ahead of the newest
+closed bunch waits for its own bunch instead of being dropped (specification, Seed rules), so a seed in tag order
+is no longer lost after bunches with no seeds or no hits. Bench run `seed_gaps` fails on the earlier RTL and passes
+on this one. Release 1.1's layouts carry the earlier RTL. No layout of the current RTL is signed off yet.
+
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
-Later RTL changes need a reason from a report, a review or a failing test; none was made since. At freeze the die
+Later RTL changes need a reason from a report, a review or a failing test. One was made since, the seed rule at
+`eca6ffc`, for the failing bench run `seed_gaps`. At freeze the die
 is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% utilization at the floorplan and
 60% after routing.
 
@@ -90,7 +96,7 @@ Closed:
   layouts and what changed for the chip against release 1.0.
 - Bit-exact reference model with a floating-point twin (`model/`).
 - Full RTL with all nine SRAMs and `MAC_COLUMNS` = 4, frozen, with unit clock gates above the register-bank gates.
-- Self-checking bench of eleven runs, coverage and mutants, in CI.
+- Self-checking bench of twelve runs, coverage and mutants, in CI.
 - Release 1.0 at `e97694d` (`close_8`, `eco_1`), SIGNOFF PASS in `signoff_2` and `release_1`.
 - Release 1.1's baseline: `close_8` rebuilt from an empty build folder at `c139a01` and measured with the
   scripts that judge 1.1 (`runs/baseline_1.rst`).
@@ -124,6 +130,9 @@ Closed:
 
 Open:
 
+- A layout of the current RTL and the kit-update ECO on it, both signed off with the project's checks and `make
+  check-eco`. Until then the targets table gives release 1.1's layouts, whose RTL drops a seed that lies 3
+  to 31 bunches ahead of the newest closed bunch. That layout is to carry the script-built trunk of the next item.
 - Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight. On release 1.1's inputs, which hold the same RTL, a whole run at four jobs on `close_9` passed it with the same 14,042 registers, readings, compare points and counterexamples as `signoff_3` at eight (`runs/rtl_jobs.rst`), and the check alone passed at four, six and eight jobs on 1.0's inputs. The construct read differently in the failing runs is not found, and their folders are gone. This is a matter of the sign-off command, and sign-off stays at eight jobs.
 - The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
   the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
@@ -148,12 +157,10 @@ Open:
   4.026–4.557 ns, clock network 13.634 against 13.815 mW, standard cells 51.443 against 51.636 mW, setup +0.469
   against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM lead 1.286 against 1.925 ns, and idle 8.91% against
   7.95%, since the trunk's lines run ahead of every gate and toggle in idle too. The ECO's skew is 0.586 ns
-  (0.601 on `eco_2`). Declaring `close_10` and `eco_3` as release 1.1's layouts still needs the flow change on
-  main with `runs/signoff.csv` from b13 (kept as `trials/tree_3/b13_signoff.csv`), the hand-off views, the
-  integration notes, the specification's Clock tree section, and `make signoff` from an empty build folder in one
-  go on that commit, so that the one-go figure of `signoff_4` holds for them too. Until then the item stands in
-  `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor prints:
-  a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
+  (0.601 on `eco_2`). The flow now builds that trunk (specification, Clock tree), as b13's flow did, and the layout of the
+  current RTL is to carry it; `close_10` and `eco_3` carry the earlier RTL and are not declared. The item stands
+  in `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor
+  prints: a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
   stage's inputs, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
