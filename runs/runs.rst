@@ -418,3 +418,14 @@ made the run.
      - 0
      - as ``close_10``
      - ``release_3.txt``
+   * - close_11
+     - ``eca6ffc`` (build b14), judged at ``914bdc7``
+     - ``make closed`` from an empty build folder (two repair rounds), whole sign-off with ``--record``:
+       SIGNOFF PASS, 29 checks; project checks pass; skew 0.525 ns; the ECO on it not yet built
+     - +0.567
+     - 0
+     - met (+0.047)
+     - 0
+     - 0
+     - a new placement of the current RTL
+     - ``close_11.rst``

@@ -7,20 +7,20 @@ drawknife_kf,bench_load_start_ns,97665
 drawknife_kf,bench_mac_columns,4
 drawknife_kf,bench_seed_interval_cycles,82.08
 drawknife_kf,bench_two_seed_interval_cycles,181.67
-drawknife_kf,cell_area_um2,1.9454e+06
+drawknife_kf,cell_area_um2,1.95556e+06
 drawknife_kf,core_area_um2,4.37118e+06
 drawknife_kf,die_area_um2,4.46244e+06
 drawknife_kf,excepted_endpoints,3064
 drawknife_kf,exceptions,18
-drawknife_kf,hold_slack_ns,0.027518
+drawknife_kf,hold_slack_ns,0.047047
 drawknife_kf,max_delays_ns,8.51
 drawknife_kf,period_ns,8.51
-drawknife_kf,power_mw,51.0385
+drawknife_kf,power_mw,52.2004
 drawknife_kf,seed_interval_column_cycles,328.32
-drawknife_kf,setup_slack_ns,0.43287
-drawknife_kf,synth_cells,186256
-drawknife_kf,timed_endpoints,60112
-drawknife_kf,wire_length_um,6.33427e+06
+drawknife_kf,setup_slack_ns,0.567169
+drawknife_kf,synth_cells,187374
+drawknife_kf,timed_endpoints,60114
+drawknife_kf,wire_length_um,6.48913e+06
 drawknife_kf_eco,bench_full_bin_interval_cycles,98
 drawknife_kf_eco,bench_idle_end_ns,342621
 drawknife_kf_eco,bench_idle_start_ns,308581

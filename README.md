@@ -5,10 +5,10 @@ It refines outer-tracker seeds through four pixel layers, outer to inner, and at
 pixel front ends for a readout window sized by the projected covariance. It is one flat hard block on
 IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 256x32 geometry SRAM.
 
-![routed layout of run close_9, Metal2 to Metal5](runs/layout.png)
+![routed layout of run close_11, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `close_9`, release 1.1's frozen design (Metal2 red, Metal3 green, Metal4 blue, Metal5
-yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
+Routed layout of run `close_11`, the frozen design of the current RTL (Metal2 red, Metal3 green, Metal4 blue,
+Metal5 yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
 standard cells between them.
 
 **Release 1.1 is declared at commit `7e352d0`; it supersedes release 1.0.** On a clean checkout of `7e352d0`, with the layouts standing by their content stamps, `make signoff` ran in one go (1 h 7 min 41 s; run `signoff_3`) and gave SIGNOFF PASS for the frozen design (run `close_9`, 30 checks, record within 2% among them) and for the kit-update ECO on it (run `eco_2`, 31 checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS for both (38 min 17 s; run `release_2`, `runs/release_2.txt`). The layouts are those of build b12: `close_9` is `make closed` with the repair loop at `6ad0aac`, and `eco_2` is `make eco` at `6ad0aac` on it. From an empty build folder, `make signoff` on a clean checkout of `49b3cc6` (records and documents changed since `7e352d0`, the stage stamps equal) rebuilt both layouts and judged them in one go in 4 h 40 min 54 s (run `signoff_4`, `runs/signoff_4.rst`): SIGNOFF PASS for both, every project check and `make check-eco` passing, the final databases equal byte for byte to `close_9`'s and `eco_2`'s and every sign-off figure equal.
@@ -29,7 +29,35 @@ keeps every data pin under 0.5 ns with a 10% margin, so that the kit update of `
 **The RTL has changed since release 1.1.** At `eca6ffc` a head seed that lies 3 to 31 bunches ahead of the newest
 closed bunch waits for its own bunch instead of being dropped (specification, Seed rules), so a seed in tag order
 is no longer lost after bunches with no seeds or no hits. Bench run `seed_gaps` fails on the earlier RTL and passes
-on this one. Release 1.1's layouts carry the earlier RTL. No layout of the current RTL is signed off yet.
+on this one. Release 1.1's layouts carry the earlier RTL.
+
+**The frozen layout of the current RTL, run `close_11`, is signed off; its kit-update ECO is not yet built.**
+`close_11` is `make closed` of build b14 from an empty build folder at `eca6ffc`, with the script-built trunk and
+the early feeds of the specification's Clock tree. A whole sign-off with `--record` at `914bdc7`, the layout standing
+by its stage stamps, gave SIGNOFF PASS, and the project's checks pass on it (`runs/close_11.rst`, whose figures are
+tabled below). No release is declared for the current RTL until the ECO on `close_11` is signed off with its
+checks and `make check-eco`. The targets table and the integration notes give release 1.1's layouts.
+
+| Target (slow corner unless given) | Limit | Frozen layout of the current RTL, `close_11` |
+| --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the record written, not compared) |
+| Setup, both modes, slow (typical, fast) | slack >= 0 | +0.567 ns (+2.088, +2.952) |
+| Hold, both modes, fast (typical, slow) | slack >= 0 | +0.047 ns (+0.097, +0.142) |
+| Workload power, typical | reported | 52.2 mW |
+| Static IR drop per rail, typical | at most 3% | 0.24% on `VSS` (2.88 mV), 0.23% on `VDD` |
+| Register skew on `clk` at slow (typical, fast) | at most 0.6 ns | 0.525 ns (0.331, 0.242) |
+| Register insertion on `clk` | reported | 3.984 to 4.508 ns |
+| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns | 0.260 ns at slow |
+| Worst tree net slew | at most 0.30 ns | 0.236 ns |
+| SRAM clock lead over the driving registers | at least 1.0 ns | 1.899 ns |
+| Idle power against full load | at most 15% | 9.29% (4.908 of 52.810 mW) |
+| Clock-network and standard-cell power, workload, typical | at most 15.38 mW; under 54.493 mW | CLOCK52.2 mW |
+| Hold buffers | under 8% of cell area | 1.51% (4,062 of 132,180 standard cells) |
+| Scan shift through all nine chains | every chain | all nine (7 x 1,722, 1 x 1,723 on `clk`, 133 on `reg_clk`) |
+| No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist |
+| Banned cells, TopMetal2 spacing | 0 | 0, 0 |
+| Placed cells, against the requirements' about 32,000 | reported | 132,180 standard cells and nine SRAMs |
+| Seed interval x `MAC_COLUMNS`, bench run `workload` | at most 384 | 82.08 x 4 = 328 |
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test. One was made since, the seed rule at
@@ -42,7 +70,7 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 Release 1.0: runs `close_8` (`make closed` at `e0d916d`) and `eco_1` (`make eco` at `1c08641`), judged in
 `signoff_2` and `release_1` at `e97694d`. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and
 routing at `219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), each judged by a whole
-sign-off with `--record` at `6ad0aac` (`runs/signoff.csv`) and by the project's checks, and again in
+sign-off with `--record` at `6ad0aac` (`runs/signoff.csv` at `914bdc7`; its frozen rows now hold `close_11`'s) and by the project's checks, and again in
 `signoff_3` and `release_2` at `7e352d0`. `signoff_4` at `49b3cc6` rebuilt both from an empty build folder with
 every figure equal. The clock-network and standard-cell power split is
 `scripts/check_idle_power.py` on sign-off's typical extraction.
@@ -130,9 +158,14 @@ Closed:
 
 Open:
 
-- A layout of the current RTL and the kit-update ECO on it, both signed off with the project's checks and `make
-  check-eco`. Until then the targets table gives release 1.1's layouts, whose RTL drops a seed that lies 3
-  to 31 bunches ahead of the newest closed bunch. That layout is to carry the script-built trunk of the next item.
+- The kit-update ECO on `close_11` (`make eco`, its sign-off, the project's checks and `make check-eco`, which `make
+  signoff` runs after the frozen sign-off), then the hand-off views, IR at slow and fast, the sign-off tables, the
+  integration notes and `make release` for the current RTL, and its declaration as a release. Until then the targets
+  table and the integration notes give release 1.1's layouts, whose RTL drops a seed that lies 3 to 31 bunches
+  ahead of the newest closed bunch.
+- On b14's placement the tree stage's own slew and skew judgement, made in a session with both repair corners, read
+  the seed stage's load clock net at 0.25 ns or less where the project's check, at slow alone, reads 0.356 ns on
+  the same database (`runs/close_11.rst`). Routing brought that net to 0.236 ns, so no target was missed.
 - Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight. On release 1.1's inputs, which hold the same RTL, a whole run at four jobs on `close_9` passed it with the same 14,042 registers, readings, compare points and counterexamples as `signoff_3` at eight (`runs/rtl_jobs.rst`), and the check alone passed at four, six and eight jobs on 1.0's inputs. The construct read differently in the failing runs is not found, and their folders are gone. This is a matter of the sign-off command, and sign-off stays at eight jobs.
 - The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
   the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
@@ -157,8 +190,9 @@ Open:
   4.026–4.557 ns, clock network 13.634 against 13.815 mW, standard cells 51.443 against 51.636 mW, setup +0.469
   against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM lead 1.286 against 1.925 ns, and idle 8.91% against
   7.95%, since the trunk's lines run ahead of every gate and toggle in idle too. The ECO's skew is 0.586 ns
-  (0.601 on `eco_2`). The flow now builds that trunk (specification, Clock tree), as b13's flow did, and the layout of the
-  current RTL is to carry it; `close_10` and `eco_3` carry the earlier RTL and are not declared. The item stands
+  (0.601 on `eco_2`). The flow now builds that trunk (specification, Clock tree), and `close_11`, the signed-off frozen
+  layout of the current RTL, carries it (skew 0.525 ns); `close_10` and `eco_3` carry the earlier RTL and are not
+  declared. The item closes with the declaration of the current RTL's release. The item stands
   in `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor
   prints: a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
@@ -210,7 +244,8 @@ ECO's sign-off (`make eco-signoff`), the project's checks on the ECO and the ECO
 no banned cell, at most 8% of instances changed). It fails if any step fails, after running them all. Sign-off
 runs at eight jobs (`JOBS` in the Makefile): its rtl check failed in whole runs at four and six jobs on inputs
 that pass at eight. The project's checks on the ECO report its register skew and do not judge it
-(`CHECK_SKEW_LIMIT=-`). `make release` then runs `signoff run --release` on both layouts.
+(`CHECK_SKEW_LIMIT=-`). `make release` then runs `signoff run --release` on both layouts. For a new layout,
+`make signoff SIGNOFF_FLAGS=--record` writes both sign-off runs' figures to `runs/signoff.csv`.
 
 The layout stages `routed`, `closed` and `eco` stand by content: `scripts/stage_stamp.py` keeps in
 `build/stamps` a hash of each stage's input files, of the tools and kit files that the flow reads and of the
