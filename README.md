@@ -47,11 +47,11 @@ checks and `make check-eco`. The targets table and the integration notes give re
 | Static IR drop per rail, typical | at most 3% | 0.24% on `VSS` (2.88 mV), 0.23% on `VDD` |
 | Register skew on `clk` at slow (typical, fast) | at most 0.6 ns | 0.525 ns (0.331, 0.242) |
 | Register insertion on `clk` | reported | 3.984 to 4.508 ns |
-| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns | 0.260 ns at slow |
+| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns | 0.260 ns at slow (0.194 typical, 0.150 fast) |
 | Worst tree net slew | at most 0.30 ns | 0.236 ns |
 | SRAM clock lead over the driving registers | at least 1.0 ns | 1.899 ns |
 | Idle power against full load | at most 15% | 9.29% (4.908 of 52.810 mW) |
-| Clock-network and standard-cell power, workload, typical | at most 15.38 mW; under 54.493 mW | CLOCK52.2 mW |
+| Clock-network and standard-cell power, workload, typical | at most 15.38 mW; under 54.493 mW | 14.627 mW; 52.810 mW |
 | Hold buffers | under 8% of cell area | 1.51% (4,062 of 132,180 standard cells) |
 | Scan shift through all nine chains | every chain | all nine (7 x 1,722, 1 x 1,723 on `clk`, 133 on `reg_clk`) |
 | No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist |
