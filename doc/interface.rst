@@ -168,7 +168,8 @@ ignored.
 An access takes 6 to 10 ``reg_clk`` cycles from ``reg_req`` rising to
 ``reg_ack`` rising. A register access takes 6, a geometry RAM write 6 to 9 and
 a geometry RAM read 7 to 10, because a geometry RAM access waits up to eight
-``clk`` cycles for a free cycle.
+``clk`` cycles for a free cycle. An access raised before the second ``reg_clk``
+edge after ``reg_rst_n`` ends takes up to two cycles more.
 
 Register map
 ~~~~~~~~~~~~
@@ -483,11 +484,11 @@ Resets
      - 16 ``reg_clk`` cycles (400 ns)
      - Drops ``reg_ack`` and the request. An access that the core has taken is
        completed exactly once, and its result is not reported. Requests are
-       taken again from the first ``reg_clk`` edge after it ends. It clears
+       taken again from the third ``reg_clk`` edge after it ends. It clears
        ``reg_rdata`` to 0.
 
 Both resets may be asserted at any time and together. The first access after a
-reset ends behaves as any other.
+reset ends behaves as any other, apart from its time (Register port).
 
 Integration
 -----------

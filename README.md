@@ -57,7 +57,7 @@ checks and `make check-eco`. The targets table and the integration notes give re
 | No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist |
 | Banned cells, TopMetal2 spacing | 0 | 0, 0 |
 | Placed cells, against the requirements' about 32,000 | reported | 132,180 standard cells and nine SRAMs |
-| Seed interval x `MAC_COLUMNS`, bench run `workload` | at most 384 | 82.08 x 4 = 328 |
+| Seed interval x `MAC_COLUMNS`, bench runs `workload` and `two_seed` | at most 384, for bunches whose hits plus about 100 cycles fit in (seeds per bunch - 7) seed intervals | 82.08 x 4 = 328 (48 seeds a bunch); two-seed bunches 181.67 x 4 = 727, as information |
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test. One was made since, the seed rule at
