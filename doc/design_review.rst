@@ -180,7 +180,8 @@ names a test or run that does not exist yet.
        SRAM branch's reach.
      - ``scripts/check_clock_tree.tcl`` (lead at least 1.0 ns at slow) on the
        final layout, and the trials of run ``tree_1`` (2.199 ns at the
-       tree stage on tU). Run ``close_9``: 1.925 ns, ``eco_2``: 1.934 ns.
+       tree stage on tU). Runs ``close_11``: 1.899 ns, ``eco_4``: 2.041 ns
+       (release 1.1: ``close_9`` 1.925 ns, ``eco_2`` 1.934 ns).
    * - R3-2
      - The tree's figures move between the tree stage and the final layout
        (release 1.0: skew 0.88, 0.97 and 1.24 ns at slow at the tree stage,
@@ -191,9 +192,12 @@ names a test or run that does not exist yet.
        the placement estimate, so that the repair loop finds no clock pin to
        buffer. The targets are judged on the final layout with sign-off's
        extraction.
-     - Release 1.0's three stages in run ``baseline_1``, and release 1.1's
+     - Release 1.0's three stages in run ``baseline_1``, release 1.1's
        in run ``close_9`` (0.424, 0.580 and 0.531 ns, with 14 clock-pin
-       buffers in the first repair round and none in the second).
+       buffers in the first repair round and none in the second), and
+       release 1.2's in run ``close_11`` (0.542, 0.659 and 0.525 ns; the
+       first repair round's skew balance added 16 buffers, the second
+       none).
    * - R3-3
      - A one-go ``make signoff`` from an empty build folder has to fit a
        session, with the thread count pinned and two repair loops in it.
@@ -224,16 +228,20 @@ names a test or run that does not exist yet.
      - The tree is built to 0.25 ns on every net and 0.15 ns at the leaves
        against limits of 0.30 and 0.19 ns, and the ECO's tree figures are
        reported beside the frozen design's.
-     - Run ``eco_2``: tree slew 0.279 ns, port window 0.201 ns and SRAM lead
-       1.934 ns hold, and skew reads 0.601 ns, 1 ps over the frozen layout's
-       limit. The specification reports the ECO's skew, and the repair loop
-       does not judge it. *Open*: a skew balance in the ECO.
+     - Run ``eco_4``: tree slew 0.255 ns, port window 0.229 ns and SRAM lead
+       2.041 ns hold, and skew reads 0.519 ns; the repair loop's skew
+       balance added 14 buffers over three rounds. Run ``eco_2`` (release
+       1.1): tree slew 0.279 ns, port window 0.201 ns and SRAM lead
+       1.934 ns, and skew 0.601 ns, 1 ps over the frozen layout's limit,
+       with no repair round. The specification reports the ECO's skew, and
+       the repair loop does not judge it.
    * - R3-6
      - A new tree moves the port registers' clock arrival, so the hand-off
        views and the integration notes' latency, port timing and power go
        stale.
      - moderate
      - The views and the integration notes are rebuilt for both layouts of
-       release 1.1, and the notes say what changed for the chip.
-     - ``make views`` for ``close_9`` and ``eco_2``, and the integration
-       notes' section on changes against release 1.0.
+       each release, and the notes say what changed for the chip.
+     - ``make views`` for ``close_11`` and ``eco_4`` (release 1.2; for
+       ``close_9`` and ``eco_2`` in release 1.1), and the integration
+       notes' section on changes against release 1.1.

@@ -10,16 +10,16 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``reg_clk`` at 40 MHz.
 
 These notes give what the chip needs to place, power, clock, reset and test the
 block. What is seen at the ports and registers is given in *Drawknife-KF
-interface*. Release 1.1 signs off the frozen design on run ``close_9`` and
-the kit-update ECO on run ``eco_2`` (SIGNOFF PASS each). The ECO is the
+interface*. Release 1.2 signs off the frozen design on run ``close_11`` and
+the kit-update ECO on run ``eco_4`` (SIGNOFF PASS each). The ECO is the
 layout to integrate: it is timed with the updated kit's wire capacitance.
-Release 1.0's layouts, ``close_8`` and ``eco_1``, carry an older clock tree,
-and the figures that differ for the chip are listed under Changes against
-release 1.0. Every figure below names the run it comes from: ``route_3`` and
-``close_3`` (the first routed layout, before and after post-route repair),
-``close_9`` and ``eco_2`` (release 1.1), and ``close_8`` and ``eco_1``
-(release 1.0), all recorded with the project's runs. Timing of both modes at
-three corners and static IR drop at three corners are tabled in
+Release 1.1's layouts, ``close_9`` and ``eco_2``, carry the earlier RTL and
+clock tree, and the figures that differ for the chip are listed under Changes
+against release 1.1. Every figure below names the run it comes from:
+``route_3`` and ``close_3`` (the first routed layout, before and after
+post-route repair), ``close_11`` and ``eco_4`` (release 1.2), and ``close_9``
+and ``eco_2`` (release 1.1), all recorded with the project's runs. Timing of
+both modes at three corners and static IR drop at three corners are tabled in
 *Drawknife-KF sign-off timing and IR tables*.
 
 Layers and keep-out
@@ -28,7 +28,7 @@ Layers and keep-out
 * Metal1 to TopMetal1 over the block belong to the block. The chip routes
   nothing over it below TopMetal2.
 * Nothing of the block is drawn on TopMetal2 (no shape in the final layouts of
-  ``close_3`` and ``close_9``). The chip may strap and route TopMetal2 anywhere
+  ``close_3``, ``close_9`` and ``close_11``). The chip may strap and route TopMetal2 anywhere
   over the block.
 * The kit's rule TM2.bR applies to the chip's TopMetal2 over the block, straps
   and rings included: two lines keep 5 um apart where one is wider than 5 um
@@ -96,17 +96,17 @@ analysis with feeds at a 200 um pitch.
      - Value
      - Run
    * - Static IR drop, worse rail, typical corner
-     - 0.17% (2.08 mV); ECO 0.18% (2.15 mV)
-     - ``close_9``, ``eco_2``
+     - 0.24% (2.88 mV); ECO 0.25% (3.00 mV)
+     - ``close_11``, ``eco_4``
    * - Static IR drop, worse rail, slow and fast corners
-     - 0.18% (1.95 mV) and 0.17% (2.26 mV); ECO 0.19% (2.01 mV) and 0.18% (2.32 mV)
-     - ``close_9``, ``eco_2``
+     - 0.24% (2.62 mV) and 0.24% (3.17 mV); ECO 0.25% (2.74 mV) and 0.25% (3.29 mV)
+     - ``close_11``, ``eco_4``
    * - Power of the workload run, typical, slow and fast corners
-     - 51.0, 43.2 and 61.5 mW; ECO 52.2, 44.2 and 62.8 mW
-     - ``close_9``, ``eco_2``
+     - 52.2, 44.1 and 62.9 mW; ECO 53.6, 45.4 and 64.4 mW
+     - ``close_11``, ``eco_4``
    * - Standard-cell power, idle against full load, typical
-     - 4.10 mW, 7.95% of full load; ECO 4.24 mW, 8.02%
-     - ``close_9``, ``eco_2``
+     - 4.91 mW, 9.29% of full load; ECO 5.10 mW, 9.41%
+     - ``close_11``, ``eco_4``
 
 IR budget
 ~~~~~~~~~
@@ -138,72 +138,73 @@ arrival.
 
    * - Pin
      - Corner
-     - Earliest, ``close_9``
-     - Mean, ``close_9``
-     - Latest, ``close_9``
-     - Earliest, ECO ``eco_2``
-     - Mean, ECO ``eco_2``
-     - Latest, ECO ``eco_2``
+     - Earliest, ``close_11``
+     - Mean, ``close_11``
+     - Latest, ``close_11``
+     - Earliest, ECO ``eco_4``
+     - Mean, ECO ``eco_4``
+     - Latest, ECO ``eco_4``
    * - ``clk``
      - slow
-     - 4.026
-     - 4.281
-     - 4.557
-     - 4.115
-     - 4.392
-     - 4.716
+     - 3.984
+     - 4.244
+     - 4.508
+     - 4.196
+     - 4.415
+     - 4.714
    * - ``clk``
      - typical
-     - 2.510
-     - 2.667
-     - 2.825
-     - 2.565
-     - 2.733
-     - 2.919
+     - 2.452
+     - 2.646
+     - 2.783
+     - 2.601
+     - 2.750
+     - 2.925
    * - ``clk``
      - fast
-     - 1.669
-     - 1.771
-     - 1.878
-     - 1.712
-     - 1.810
-     - 1.917
+     - 1.610
+     - 1.760
+     - 1.851
+     - 1.710
+     - 1.830
+     - 1.957
    * - ``reg_clk``
      - slow
-     - 0.501
-     - 0.515
-     - 0.526
-     - 0.512
-     - 0.527
-     - 0.539
+     - 0.508
+     - 0.523
+     - 0.543
+     - 0.519
+     - 0.535
+     - 0.557
    * - ``reg_clk``
      - typical
-     - 0.314
-     - 0.322
-     - 0.330
+     - 0.313
+     - 0.326
+     - 0.340
      - 0.320
-     - 0.329
-     - 0.338
+     - 0.334
+     - 0.348
    * - ``reg_clk``
      - fast
-     - 0.208
-     - 0.214
+     - 0.205
+     - 0.217
+     - 0.226
+     - 0.209
      - 0.221
-     - 0.212
-     - 0.218
-     - 0.225
+     - 0.230
 
-The figures are those of the signed-off layouts, runs ``close_9`` and
-``eco_2``, each with sign-off's extraction (the ECO's with the updated kit's
-rules), from ``scripts/check_clock_tree.tcl``. The ECO's wire capacitance
-puts about 0.11 ns on the mean ``clk`` arrival at slow. The SRAM clock pins
-hang on an early branch of the ``clk`` tree and are left out of the table;
-they lead the registers that drive them by at least 1.925 ns at slow. Sign-off
-finds the registers on port paths within 0.188 ns of the mean at slow,
-0.116 ns at typical and 0.098 ns at fast (``seed_ready`` the latest at each);
-on the ECO within 0.172, 0.099 and 0.088 ns (``hit_ready`` the latest at slow). The project's script counts the
-reset synchronizers' first stages too, whose input is the asynchronous reset,
-and finds every one within 0.198 ns of the mean at slow (0.201 ns on the ECO).
+The figures are those of the signed-off layouts, runs ``close_11`` and
+``eco_4``, each with sign-off's extraction (the ECO's with the updated kit's
+rules), from ``scripts/check_clock_tree.tcl``. The ECO's wire capacitance and
+its repair rounds put about 0.17 ns on the mean ``clk`` arrival at slow. The
+SRAM clock pins hang on an early branch of the ``clk`` tree and are left out of
+the table; they lead the registers that drive them by at least 1.899 ns at
+slow (2.041 ns on the ECO). Sign-off finds the registers on port paths within
+0.248 ns of the mean at slow, 0.185 ns at typical and 0.143 ns at fast
+(``hit_ready`` the earliest at each); on the ECO within 0.218, 0.127 and 0.114 ns (``seed_ready`` the latest at slow, ``hit_ready`` the earliest at typical and fast). The
+project's script counts the reset synchronizers' first stages too, whose input
+is the asynchronous reset, and finds every one within 0.260 ns of the mean at
+slow (0.229 ns on the ECO).
 
 Port budgets
 ------------
@@ -354,51 +355,60 @@ alignment. The project's shift simulation on the routed netlist of ``close_3``
 passes all nine chains. Only functional mode and scan shift are constrained,
 and capture is not timed.
 
-Changes against release 1.0
+Changes against release 1.1
 ---------------------------
 
-Release 1.1 keeps the RTL, the ports, the pin order, the outline, the supply
-pins and the port budgets of release 1.0, and rebuilds the layout with a new
-clock tree. For the chip:
+Release 1.2 keeps the ports, the register map, the pin order, the outline, the
+supply pins, the constraints and the port budgets of release 1.1. It changes
+the RTL in one rule and rebuilds the layout with a new ``clk`` tree. For the
+chip:
 
-* The mean ``clk`` arrival at the registers moves later and the spread
-  narrows, so the chip's tree must balance the clock pin to the new insertion.
-  The views of release 1.0 must not be mixed with the 1.1 layout.
-* Both modes' constraints now set a maximum transition of 0.5 ns on data and
-  0.30 ns on clock paths (*Drawknife-KF specification*, Maximum transition),
-  and the chip's drivers must meet them at the block's inputs.
-* Power at the workload is about 5% lower, and the idle share is lower too.
+* A seed that arrives in tag order up to 31 bunches ahead of the newest closed
+  bunch waits for its own bunch and is refined (*Drawknife-KF interface*,
+  Ordering); release 1.1 dropped a seed 3 to 31 bunches ahead, which happens
+  after bunches with no seeds or no hits. ``seeds_dropped`` counts only seeds
+  out of tag order.
+* The ``clk`` tree has a trunk built by script, with lines of their own to the
+  seven unit clock gates (*Drawknife-KF specification*, Clock tree). The mean
+  ``clk`` arrival at the registers moves, so the chip's tree must balance the
+  clock pin to the new insertion. The views of release 1.1 must not be mixed
+  with the 1.2 layout.
+* The clock network takes more power at the workload, and the idle share is
+  higher, since the trunk's lines toggle in idle too.
 * The scan chains keep their lengths, but their order follows the new
-  placement. Test patterns must be built from the chain order of the 1.1
+  placement. Test patterns must be built from the chain order of the 1.2
   layout (``scan_chains.txt`` in its reports).
 
 .. list-table:: Figures that changed, slow corner unless given
    :header-rows: 1
 
    * - Figure
-     - Release 1.0, ``close_8`` / ``eco_1``
      - Release 1.1, ``close_9`` / ``eco_2``
+     - Release 1.2, ``close_11`` / ``eco_4``
    * - ``clk`` arrival at the registers, earliest to latest (ns)
-     - 3.378 to 4.623 / 3.523 to 4.739
      - 4.026 to 4.557 / 4.115 to 4.716
+     - 3.984 to 4.508 / 4.196 to 4.714
    * - ``clk`` mean arrival at slow, typical, fast (ns)
-     - 3.914, 2.418, 1.573 / 4.052, 2.498, 1.620
      - 4.281, 2.667, 1.771 / 4.392, 2.733, 1.810
+     - 4.244, 2.646, 1.760 / 4.415, 2.750, 1.830
    * - ``reg_clk`` mean arrival at slow, typical, fast (ns)
-     - 0.605, 0.376, 0.241 / 0.625, 0.387, 0.247
      - 0.515, 0.322, 0.214 / 0.527, 0.329, 0.218
+     - 0.523, 0.326, 0.217 / 0.535, 0.334, 0.221
    * - Port registers from the mean, sign-off (ns)
-     - 0.345 / 0.311
      - 0.188 / 0.172
+     - 0.248 / 0.218
    * - Workload power at typical, sign-off (mW)
-     - 53.8 / 55.1
      - 51.0 / 52.2
+     - 52.2 / 53.6
+   * - Clock network at the workload, typical (mW)
+     - 13.815 / 14.252
+     - 14.627 / 15.174
    * - Idle against workload, standard cells, typical
-     - 8.27% / 8.30%
      - 7.95% / 8.02%
+     - 9.29% / 9.41%
    * - Setup and hold slack, worst (ns)
-     - +0.253, +0.021 / +0.124, +0.051
      - +0.433, +0.028 / +0.289, +0.030
+     - +0.567, +0.047 / +0.414, +0.050
 
 Pin order
 ---------

@@ -421,7 +421,7 @@ made the run.
    * - close_11
      - ``eca6ffc`` (build b14), judged at ``914bdc7``
      - ``make closed`` from an empty build folder (two repair rounds), whole sign-off with ``--record``:
-       SIGNOFF PASS, 29 checks; project checks pass; skew 0.525 ns; the ECO on it not yet built
+       SIGNOFF PASS, 29 checks; project checks pass; skew 0.525 ns
      - +0.567
      - 0
      - met (+0.047)
@@ -429,3 +429,14 @@ made the run.
      - 0
      - a new placement of the current RTL
      - ``close_11.rst``
+   * - eco_4
+     - ``f16b23a`` on ``close_11`` (build b14)
+     - ``make eco`` on ``close_11`` (three rounds, 0.212% of instances changed), whole sign-off with ``--record``:
+       SIGNOFF PASS, 30 checks; project checks and ``make check-eco`` pass; skew 0.519 ns, reported
+     - +0.414
+     - 0
+     - met (+0.050)
+     - 0
+     - 0
+     - as ``close_11``
+     - ``eco_4.rst``

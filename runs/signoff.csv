@@ -29,18 +29,18 @@ drawknife_kf_eco,bench_load_start_ns,97665
 drawknife_kf_eco,bench_mac_columns,4
 drawknife_kf_eco,bench_seed_interval_cycles,82.08
 drawknife_kf_eco,bench_two_seed_interval_cycles,181.67
-drawknife_kf_eco,cell_area_um2,1.9454e+06
+drawknife_kf_eco,cell_area_um2,1.95906e+06
 drawknife_kf_eco,core_area_um2,4.37118e+06
 drawknife_kf_eco,die_area_um2,4.46244e+06
-drawknife_kf_eco,eco_change_pct,0
+drawknife_kf_eco,eco_change_pct,0.21235
 drawknife_kf_eco,excepted_endpoints,3064
 drawknife_kf_eco,exceptions,18
-drawknife_kf_eco,hold_slack_ns,0.030001
+drawknife_kf_eco,hold_slack_ns,0.049908
 drawknife_kf_eco,max_delays_ns,8.51
 drawknife_kf_eco,period_ns,8.51
-drawknife_kf_eco,power_mw,52.2399
+drawknife_kf_eco,power_mw,53.5974
 drawknife_kf_eco,seed_interval_column_cycles,328.32
-drawknife_kf_eco,setup_slack_ns,0.288586
-drawknife_kf_eco,synth_cells,186256
-drawknife_kf_eco,timed_endpoints,60112
-drawknife_kf_eco,wire_length_um,6.33427e+06
+drawknife_kf_eco,setup_slack_ns,0.413749
+drawknife_kf_eco,synth_cells,187374
+drawknife_kf_eco,timed_endpoints,60114
+drawknife_kf_eco,wire_length_um,6.49178e+06

@@ -7,57 +7,30 @@ IHP SG13G2 at 117.5 MHz (8.51 ns), with eight 512x32 hit-buffer SRAMs and one 25
 
 ![routed layout of run close_11, Metal2 to Metal5](runs/layout.png)
 
-Routed layout of run `close_11`, the frozen design of the current RTL (Metal2 red, Metal3 green, Metal4 blue,
+Routed layout of run `close_11`, the frozen design of release 1.2 (Metal2 red, Metal3 green, Metal4 blue,
 Metal5 yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
 standard cells between them.
 
-**Release 1.1 is declared at commit `7e352d0`; it supersedes release 1.0.** On a clean checkout of `7e352d0`, with the layouts standing by their content stamps, `make signoff` ran in one go (1 h 7 min 41 s; run `signoff_3`) and gave SIGNOFF PASS for the frozen design (run `close_9`, 30 checks, record within 2% among them) and for the kit-update ECO on it (run `eco_2`, 31 checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS for both (38 min 17 s; run `release_2`, `runs/release_2.txt`). The layouts are those of build b12: `close_9` is `make closed` with the repair loop at `6ad0aac`, and `eco_2` is `make eco` at `6ad0aac` on it. From an empty build folder, `make signoff` on a clean checkout of `49b3cc6` (records and documents changed since `7e352d0`, the stage stamps equal) rebuilt both layouts and judged them in one go in 4 h 40 min 54 s (run `signoff_4`, `runs/signoff_4.rst`): SIGNOFF PASS for both, every project check and `make check-eco` passing, the final databases equal byte for byte to `close_9`'s and `eco_2`'s and every sign-off figure equal.
+**Release 1.2 is signed off here and not yet declared; release 1.1 stays the release until `make release` passes
+on this commit.** It carries the current RTL, whose seed
+rule changed at `eca6ffc`: a head seed that lies 3 to 31 bunches ahead of the newest closed bunch waits for its own
+bunch instead of being dropped (specification, Seed rules), so a seed in tag order is no longer lost after bunches
+with no seeds or no hits (bench run `seed_gaps`). Its `clk` tree has the script-built trunk and the early feeds of
+the specification's Clock tree. The layouts are those of build b14: `close_11` is `make closed` from an empty build
+folder at `eca6ffc` (`runs/close_11.rst`), and `eco_4` is `make eco` on it at `f16b23a` (`runs/eco_4.rst`). The
+frozen layout's whole sign-off with `--record` at `914bdc7` gave SIGNOFF PASS (29 checks), and the ECO's at
+`f16b23a` SIGNOFF PASS (30 checks); the project's checks pass on both and `make check-eco` passes. `make release`
+on this commit has not run yet. Unlike releases 1.0 and 1.1, 1.2 was not judged by one
+`make signoff` in one go on the declaration commit: its two sign-offs, the project's checks and `make check-eco`
+ran as the separate make targets that `make signoff` calls, on the same layouts.
 
-**Release 1.0 is declared at commit `e97694d`** and stays buildable from it. On a clean checkout of `e97694d`,
-`make signoff` ran in one go (1 h 59 min, with the layouts standing by their stamps; run `signoff_2`) and gave
-SIGNOFF PASS for the frozen design (run `close_8`, 30 checks) and for the kit-update ECO on it (run `eco_1`, 31
-checks), with the project's checks on both and `make check-eco` passing; `make release` then gave SIGNOFF PASS
-for both (run `release_1`, `runs/release_1.txt`).
-
-Release 1.1 keeps the frozen RTL and rebuilds the frozen layout with a clock tree designed for power and skew
-(specification, Clock tree; `runs/tree_1.rst`), then the ECO on it. Against `close_8`, measured with the same
-scripts, activity and extraction (`runs/baseline_1.rst`, `runs/close_9.rst`), the clock network takes 13.815 mW
-at the workload at typical instead of 18.090 (23.6% less), the standard cells 51.636 mW instead of 54.493, and
-register skew on `clk` at slow is 0.531 ns instead of 1.244. No tree net is over 0.30 ns, and the limit repair
-keeps every data pin under 0.5 ns with a 10% margin, so that the kit update of `eco_2` needed no repair at all.
-
-**The RTL has changed since release 1.1.** At `eca6ffc` a head seed that lies 3 to 31 bunches ahead of the newest
-closed bunch waits for its own bunch instead of being dropped (specification, Seed rules), so a seed in tag order
-is no longer lost after bunches with no seeds or no hits. Bench run `seed_gaps` fails on the earlier RTL and passes
-on this one. Release 1.1's layouts carry the earlier RTL.
-
-**The frozen layout of the current RTL, run `close_11`, is signed off; its kit-update ECO is not yet built.**
-`close_11` is `make closed` of build b14 from an empty build folder at `eca6ffc`, with the script-built trunk and
-the early feeds of the specification's Clock tree. A whole sign-off with `--record` at `914bdc7`, the layout standing
-by its stage stamps, gave SIGNOFF PASS, and the project's checks pass on it (`runs/close_11.rst`, whose figures are
-tabled below). No release is declared for the current RTL until the ECO on `close_11` is signed off with its
-checks and `make check-eco`. The targets table and the integration notes give release 1.1's layouts.
-
-| Target (slow corner unless given) | Limit | Frozen layout of the current RTL, `close_11` |
-| --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the record written, not compared) |
-| Setup, both modes, slow (typical, fast) | slack >= 0 | +0.567 ns (+2.088, +2.952) |
-| Hold, both modes, fast (typical, slow) | slack >= 0 | +0.047 ns (+0.097, +0.142) |
-| Workload power, typical | reported | 52.2 mW |
-| Static IR drop per rail, typical | at most 3% | 0.24% on `VSS` (2.88 mV), 0.23% on `VDD` |
-| Register skew on `clk` at slow (typical, fast) | at most 0.6 ns | 0.525 ns (0.331, 0.242) |
-| Register insertion on `clk` | reported | 3.984 to 4.508 ns |
-| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns | 0.260 ns at slow (0.194 typical, 0.150 fast) |
-| Worst tree net slew | at most 0.30 ns | 0.236 ns |
-| SRAM clock lead over the driving registers | at least 1.0 ns | 1.899 ns |
-| Idle power against full load | at most 15% | 9.29% (4.908 of 52.810 mW) |
-| Clock-network and standard-cell power, workload, typical | at most 15.38 mW; under 54.493 mW | 14.627 mW; 52.810 mW |
-| Hold buffers | under 8% of cell area | 1.51% (4,062 of 132,180 standard cells) |
-| Scan shift through all nine chains | every chain | all nine (7 x 1,722, 1 x 1,723 on `clk`, 133 on `reg_clk`) |
-| No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist |
-| Banned cells, TopMetal2 spacing | 0 | 0, 0 |
-| Placed cells, against the requirements' about 32,000 | reported | 132,180 standard cells and nine SRAMs |
-| Seed interval x `MAC_COLUMNS`, bench runs `workload` and `two_seed` | at most 384, for bunches whose hits plus about 100 cycles fit in (seeds per bunch - 7) seed intervals | 82.08 x 4 = 328 (48 seeds a bunch); two-seed bunches 181.67 x 4 = 727, as information |
+Release 1.1 (`7e352d0`; `close_9` and `eco_2`, build b12) and release 1.0 (`e97694d`; `close_8` and `eco_1`) stay
+buildable from their commits, whose README gives their declaration runs (`signoff_2` and `release_1`; `signoff_3`,
+`release_2` and `signoff_4`, which rebuilt 1.1 from an empty build folder with every figure equal). Their layouts
+carry the earlier RTL, which drops such a seed. Against `close_9`, `close_11` has a shorter `clk` tree (3.984 to
+4.508 ns at slow against 4.026 to 4.557) and skew 0.525 against 0.531 ns, but its clock network takes 14.627 against
+13.815 mW at the workload and its idle share is 9.29% against 7.95%, since the trunk's lines to the seven unit
+gates toggle in idle too. Both meet every target.
 
 **RTL freeze** is declared at commit `68080fe`, which merges the unit clock gates.
 Later RTL changes need a reason from a report, a review or a failing test. One was made since, the seed rule at
@@ -67,50 +40,49 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 
 ## Targets and results
 
-Release 1.0: runs `close_8` (`make closed` at `e0d916d`) and `eco_1` (`make eco` at `1c08641`), judged in
-`signoff_2` and `release_1` at `e97694d`. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and
-routing at `219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), each judged by a whole
-sign-off with `--record` at `6ad0aac` (`runs/signoff.csv` at `914bdc7`; its frozen rows now hold `close_11`'s) and by the project's checks, and again in
-`signoff_3` and `release_2` at `7e352d0`. `signoff_4` at `49b3cc6` rebuilt both from an empty build folder with
-every figure equal. The clock-network and standard-cell power split is
-`scripts/check_idle_power.py` on sign-off's typical extraction.
+Release 1.2: runs `close_11` (build b14, `make closed` at `eca6ffc`, judged at `914bdc7`) and `eco_4` (`make eco`
+at `f16b23a`, judged there), each by a whole sign-off with `--record` and the project's checks. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and routing at
+`219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), judged in `signoff_3` and `release_2`
+at `7e352d0` and rebuilt with every figure equal in `signoff_4`; release 1.0's figures (`close_8`, `eco_1`) stand in
+the README at `e97694d`. The clock-network and standard-cell power split is `scripts/check_idle_power.py` on
+sign-off's typical extraction.
 
-| Target | Limit | 1.0 frozen, `close_8` | 1.0 ECO, `eco_1` | 1.1 frozen, `close_9` | 1.1 ECO, `eco_2` | Source |
+| Target | Limit | 1.2 frozen, `close_11` | 1.2 ECO, `eco_4` | 1.1 frozen, `close_9` | 1.1 ECO, `eco_2` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks (`signoff_2`) | PASS, 31 checks (`signoff_2`) | PASS, 30 checks (`signoff_3`) | PASS, 31 checks (`signoff_3`) | sign-off |
-| Release run | SIGNOFF PASS with `--release` | PASS (`release_1`) | PASS (`release_1`) | PASS (`release_2`) | PASS (`release_2`) | sign-off `--release` |
-| Setup, both modes, slow (typical, fast) | slack >= 0 | +0.253 ns (+2.111, +2.988) | +0.124 ns (+2.030, +2.941); -0.131 before repair | +0.433 ns (+2.023, +2.935) | +0.289 ns (+1.939, +2.887); no repair needed | sign-off |
-| Hold, both modes, fast (typical, slow) | slack >= 0 | +0.021 ns (+0.066, +0.094) | +0.051 ns (+0.089, +0.125) | +0.028 ns (+0.084, +0.154) | +0.030 ns (+0.078, +0.130) | sign-off |
-| Slew, capacitance, fanout | kit and specification limits | all pass, no data limit in the SDC | all pass; 18 SRAM data pins over slew before repair | all pass, worst data pin 0.455 ns (0.5) | all pass, worst data pin 0.496 ns (0.5) | sign-off |
-| Clock-pin slew at typical | at most 150 ps | 117.7 ps | 113.6 ps | 122.4 ps | 127.1 ps | sign-off |
-| Port registers from the mean clock arrival, slow (typical, fast) | within 0.5 ns | 0.345 ns (0.220, 0.187) | 0.311 ns (0.200, 0.173) | 0.188 ns (0.116, 0.098) | 0.172 ns (0.099, 0.088) | sign-off |
-| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns (1.1) | 0.579 ns at slow (misses) | 0.551 ns at slow | 0.198 ns at slow | 0.201 ns at slow | `scripts/check_clock_tree.tcl` |
-| Register skew on `clk` at slow (typical, fast) | at most 0.6 ns on the frozen layout (1.1) | 1.244 ns (0.759, 0.543) | 1.216 ns (0.741, 0.532) | 0.531 ns (0.315, 0.209) | 0.601 ns (0.354, 0.205), reported | `scripts/check_clock_tree.tcl` |
-| Register insertion on `clk`, slow | reported | 3.378 to 4.623 ns | 3.523 to 4.739 ns | 4.026 to 4.557 ns | 4.115 to 4.716 ns | `scripts/check_clock_tree.tcl` |
-| Worst tree net slew at slow | at most 0.30 ns (1.1) | 0.692 ns (misses) | 0.75 ns | 0.256 ns | 0.279 ns | `scripts/check_clock_tree.tcl` |
-| SRAM clock lead over the driving registers at slow | at least 1.0 ns | 1.313 ns | 1.330 ns | 1.925 ns | 1.934 ns | `scripts/check_clock_tree.tcl` |
-| Clock-network power, workload, typical | at most 15.38 mW, 15% under `close_8` (1.1) | 18.090 mW | not measured | 13.815 mW (-23.6%) | 14.252 mW | power split |
-| Standard-cell power, workload, typical | under `close_8`'s (1.1) | 54.493 mW | not measured | 51.636 mW | 52.837 mW | power split |
-| Workload power, typical | reported | 53.8 mW | 55.1 mW | 51.0 mW | 52.2 mW | sign-off |
-| Idle power against full load | at most 15% | 8.27% | 8.30% | 7.95% | 8.02% | `scripts/check_idle_power.py` |
-| Static IR drop per rail, typical | at most 3% | 0.17% (2.08 mV) | 0.18% (2.12 mV) | 0.17% (2.08 mV) | 0.18% (2.15 mV) | sign-off |
-| Static IR drop, slow and fast | at most 3% | 0.18%, 0.17% | 0.18%, 0.18% | 0.18%, 0.17% | 0.19%, 0.18% | sign-off, runs of their own |
-| DRC, LVS | no marker | pass (main deck) | pass | pass (main deck) | pass | sign-off |
-| Hold buffers | under 8% of cell area | 1.85% | 1.85% | 1.37% (3,675) | 1.37% | `scripts/check_hold_buffers.tcl` |
-| Scan shift through all nine chains | every chain | all nine (7 x 1,722, 1 x 1,723 on `clk`, 133 on `reg_clk`) | all nine | all nine, the same lengths | all nine | `scripts/check_scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist | 0 of 1,128 | 0 of 1,128, RTL and routed netlist | 0 of 1,128 | `scripts/check_reset_x.py` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (`--record` at `914bdc7`) | PASS, 30 checks (`--record` at `f16b23a`) | PASS, 30 checks (`signoff_3`) | PASS, 31 checks (`signoff_3`) | sign-off |
+| Release run | SIGNOFF PASS with `--release` | not yet run | not yet run | PASS (`release_2`) | PASS (`release_2`) | sign-off `--release` |
+| Setup, both modes, slow (typical, fast) | slack >= 0 | +0.567 ns (+2.088, +2.952) | +0.414 ns (+2.002, +2.897) | +0.433 ns (+2.023, +2.935) | +0.289 ns (+1.939, +2.887); no repair needed | sign-off |
+| Hold, both modes, fast (typical, slow) | slack >= 0 | +0.047 ns (+0.097, +0.142) | +0.050 ns (+0.090, +0.111) | +0.028 ns (+0.084, +0.154) | +0.030 ns (+0.078, +0.130) | sign-off |
+| Slew, capacitance, fanout | kit and specification limits | all pass, worst data pin 0.461 ns (0.5) | all pass, worst data pin 0.470 ns (0.5) | all pass, worst data pin 0.455 ns (0.5) | all pass, worst data pin 0.496 ns (0.5) | sign-off |
+| Clock-pin slew at typical | at most 150 ps | 125.6 ps | 113.7 ps | 122.4 ps | 127.1 ps | sign-off |
+| Port registers from the mean clock arrival, slow (typical, fast) | within 0.5 ns | 0.248 ns (0.185, 0.143) | 0.218 ns (0.127, 0.114) | 0.188 ns (0.116, 0.098) | 0.172 ns (0.099, 0.088) | sign-off |
+| Port registers and reset synchronizers from the mean, every corner | within 0.5 ns (1.1) | 0.260 ns at slow | 0.229 ns at slow | 0.198 ns at slow | 0.201 ns at slow | `scripts/check_clock_tree.tcl` |
+| Register skew on `clk` at slow (typical, fast) | at most 0.6 ns on the frozen layout (1.1) | 0.525 ns (0.331, 0.242) | 0.519 ns (0.324, 0.248), reported | 0.531 ns (0.315, 0.209) | 0.601 ns (0.354, 0.205), reported | `scripts/check_clock_tree.tcl` |
+| Register insertion on `clk`, slow | reported | 3.984 to 4.508 ns | 4.196 to 4.714 ns | 4.026 to 4.557 ns | 4.115 to 4.716 ns | `scripts/check_clock_tree.tcl` |
+| Worst tree net slew at slow | at most 0.30 ns (1.1) | 0.236 ns | 0.255 ns | 0.256 ns | 0.279 ns | `scripts/check_clock_tree.tcl` |
+| SRAM clock lead over the driving registers at slow | at least 1.0 ns | 1.899 ns | 2.041 ns | 1.925 ns | 1.934 ns | `scripts/check_clock_tree.tcl` |
+| Clock-network power, workload, typical | at most 15.38 mW, 15% under `close_8` (1.1) | 14.627 mW (-19.1%) | 15.174 mW (-16.1%) | 13.815 mW (-23.6%) | 14.252 mW | power split |
+| Standard-cell power, workload, typical | under `close_8`'s (1.1) | 52.810 mW | 54.208 mW | 51.636 mW | 52.837 mW | power split |
+| Workload power, typical | reported | 52.2 mW | 53.6 mW | 51.0 mW | 52.2 mW | sign-off |
+| Idle power against full load | at most 15% | 9.29% | 9.41% | 7.95% | 8.02% | `scripts/check_idle_power.py` |
+| Static IR drop per rail, typical | at most 3% | 0.24% (2.88 mV) | 0.25% (3.00 mV) | 0.17% (2.08 mV) | 0.18% (2.15 mV) | sign-off |
+| Static IR drop, slow and fast | at most 3% | 0.24%, 0.24% | 0.25%, 0.25% | 0.18%, 0.17% | 0.19%, 0.18% | sign-off, runs of their own |
+| DRC, LVS | no marker | pass (main deck) | pass (main deck) | pass (main deck) | pass | sign-off |
+| Hold buffers | under 8% of cell area | 1.51% (4,062) | 1.53% (4,135) | 1.37% (3,675) | 1.37% | `scripts/check_hold_buffers.tcl` |
+| Scan shift through all nine chains | every chain | all nine, the same lengths | all nine, the same lengths | all nine, the same lengths | all nine | `scripts/check_scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 1,128, RTL and routed netlist | 0 of 1,128, RTL and routed netlist | 0 of 1,128, RTL and routed netlist | 0 of 1,128 | `scripts/check_reset_x.py` |
 | Banned cells | 0 | 0 | 0 | 0 | 0 | `scripts/check_banned_cells.tcl` |
-| TopMetal2 spacing | 0 | 0 (no TopMetal2 drawn) | 0 | 0 (no TopMetal2 drawn) | 0 | `scripts/check_tm2_spacing.py` |
-| Instances changed against the frozen design | at most 8% | - | 0.047% (6 added, 53 resized) | - | 0% | sign-off, `scripts/check_eco_share.py` |
+| TopMetal2 spacing | 0 | 0 (no TopMetal2 drawn) | 0 (no TopMetal2 drawn) | 0 (no TopMetal2 drawn) | 0 | `scripts/check_tm2_spacing.py` |
+| Instances changed against the frozen design | at most 8% | - | 0.212% (210 added, 71 resized, none removed, of 132,329) | - | 0% | sign-off, `scripts/check_eco_share.py` |
 | Ports, logic, pins, pin order, outline against the frozen design | unchanged | - | unchanged | - | unchanged | sign-off frozen |
-| Placed cells | about 32,000 (requirements), corrected in the specification | 125,741 | 125,747 (6 added) | not in the run records | as `close_9` (0% changed) | sign-off placement and frozen checks, `runs/close_8.rst` |
-| Utilization and outline | 54%, aspect at most 1.6 | 54.0% at the floorplan, 1.50, die 2,577.60 x 1,731.24 um; 59.4% after routing | outline unchanged | the same floorplan; 60.2% after routing | outline unchanged | floorplan check, sign-off |
+| Placed cells | about 32,000 (requirements), corrected in the specification | 132,180 standard cells and nine SRAMs | 132,390 standard cells and nine SRAMs (210 added) | not in the run records | as `close_9` (0% changed) | sign-off placement and frozen checks, `runs/close_8.rst` |
+| Utilization and outline | 54%, aspect at most 1.6 | the same floorplan; 60.5% after routing | outline unchanged; 60.5% after routing | the same floorplan; 60.2% after routing | outline unchanged | floorplan check, sign-off |
 | Seed interval x `MAC_COLUMNS` | at most 384, for bunches whose hits plus about 100 cycles fit in (seeds per bunch - 7) seed intervals | 82.08 x 4 = 328 (48 seeds a bunch); two-seed bunches 181.67 x 4 = 727, as information | the same RTL | 82.08 x 4 = 328; two-seed bunches 181.67 x 4 = 727 | the same RTL | bench runs `workload` and `two_seed` |
-| Line and branch coverage | 90% each | 99.58%, 98.77% | 99.58%, 98.37% | 99.58%, 98.77% | 99.58%, 98.77% | sign-off, coverage |
+| Line and branch coverage | 90% each | 99.58%, 98.76% | 99.58%, 98.76% | 99.58%, 98.77% | 99.58%, 98.77% | sign-off, coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off, mutants |
 
-Targets marked (1.1) are release 1.1's, from the specification's Clock tree and Maximum transition sections;
-release 1.0 is shown against them for comparison and was signed off without them. The kit's extra DRC rules are
+Targets marked (1.1) are those of release 1.1 and later, from the specification's Clock tree and Maximum transition
+sections. The kit's extra DRC rules are
 left out (`[decks] extra_rules = false`), as a release run of over 10,000 cells leaves them out. On `close_1`
 they ran for over two hours: four of the six extra decks and all main decks found nothing, and the two slowest
 were stopped unfinished.
@@ -120,8 +92,8 @@ were stopped unfinished.
 Closed:
 
 - Specification, interface with the full register map, operation table, design review and integration notes
-  with the pin order table (`doc/`); the integration notes give the clock arrival, power and IR of release 1.1's
-  layouts and what changed for the chip against release 1.0.
+  with the pin order table (`doc/`); the integration notes give the clock arrival, power and IR of release 1.2's
+  layouts and what changed for the chip against release 1.1.
 - Bit-exact reference model with a floating-point twin (`model/`).
 - Full RTL with all nine SRAMs and `MAC_COLUMNS` = 4, frozen, with unit clock gates above the register-bank gates.
 - Self-checking bench of twelve runs, coverage and mutants, in CI.
@@ -140,13 +112,26 @@ Closed:
   target of 1.1 met on the final layout (`runs/close_9.rst`).
 - The ECO of release 1.1, `eco_2`: no repair needed under the kit update, SIGNOFF PASS, the project's checks and
   `make check-eco` passing (`runs/eco_2.rst`).
+- The seed rule of the current RTL: a seed in tag order is held for its own bunch whatever the bunches before it
+  carried (specification, Seed rules and Bank release; interface, Ordering); bench run `seed_gaps` holds both
+  cases, and fails on the earlier RTL.
+- The frozen design of release 1.2, `close_11`: `make closed` from an empty build folder with the script-built
+  trunk of the specification's Clock tree (two repair rounds), SIGNOFF PASS, every project check passing
+  (`runs/close_11.rst`).
+- The ECO of release 1.2, `eco_4`: the kit update on `close_11`, three repair rounds, SIGNOFF PASS, the project's
+  checks and `make check-eco` passing (`runs/eco_4.rst`).
+- The plan's script-built `clk` trunk with delays matched by its topology, declared in release 1.2's layouts
+  (release 1.1's keep the builder's trunk). Its trials are recorded in `runs/tree_1.rst`, `runs/tree_2.rst` and
+  `runs/tree_3.rst`, and build b13 (`close_10`, `eco_3`, `release_3`) took it through sign-off on release 1.1's
+  RTL; those layouts are not declared.
 - The ECO configuration's coverage exclusions, `make report-paths` and `make report-clock-tree` for the run
   records, and design review rows R3-1 to R3-6 with the runs that cover them.
-- Timing of both modes at three corners and IR at three corners for both layouts: `doc/signoff_tables.rst`,
-  generated by `scripts/signoff_tables.py` from sign-off's reports.
+- Timing of both modes at three corners and IR at three corners for both layouts of release 1.2:
+  `doc/signoff_tables.rst`, generated by `scripts/signoff_tables.py` from sign-off's reports of `close_11` and
+  `eco_4` and from runs of the power and IR checks at slow and fast.
 - Hand-off views (`make views`, `make views VIEWS_VARIANT=eco`): GDS, LEF abstract, netlists, Liberty at slow,
-  typical and fast (each corner in a session of its own), SPEF and SDC. Built for `close_9` (4 min 28 s) and
-  `eco_2` (3 min 58 s) in build b12 after their sign-offs.
+  typical and fast (each corner in a session of its own), SPEF and SDC. Built for `close_11` (6 min 53 s) and
+  `eco_4` (6 min 22 s) in build b14 after their sign-offs (for release 1.1, `close_9` and `eco_2` in b12).
 - The project's own checks, each seen to fail on a bad input (`runs/own_checks.rst`), run by `make signoff`.
 - Layout stages stand by content (`scripts/stage_stamp.py`).
 - Release 1.1 from an empty build folder in one go (`signoff_4`, `runs/signoff_4.rst`): 4 h 40 min 54 s on eight
@@ -158,45 +143,26 @@ Closed:
 
 Open:
 
-- The kit-update ECO on `close_11` (`make eco`, its sign-off, the project's checks and `make check-eco`, which `make
-  signoff` runs after the frozen sign-off), then the hand-off views, IR at slow and fast, the sign-off tables, the
-  integration notes and `make release` for the current RTL, and its declaration as a release. Until then the targets
-  table and the integration notes give release 1.1's layouts, whose RTL drops a seed that lies 3 to 31 bunches
-  ahead of the newest closed bunch.
 - On b14's placement the tree stage's own slew and skew judgement, made in a session with both repair corners, read
   the seed stage's load clock net at 0.25 ns or less where the project's check, at slow alone, reads 0.356 ns on
   the same database (`runs/close_11.rst`). Routing brought that net to 0.236 ns, so no target was missed.
 - Sign-off's rtl check failed in whole runs at four and six jobs on release 1.0's inputs (2,402 of 14,183 registers, the hit buffer's `read_first` taken as one register) and passed at eight. On release 1.1's inputs, which hold the same RTL, a whole run at four jobs on `close_9` passed it with the same 14,042 registers, readings, compare points and counterexamples as `signoff_3` at eight (`runs/rtl_jobs.rst`), and the check alone passed at four, six and eight jobs on 1.0's inputs. The construct read differently in the failing runs is not found, and their folders are gone. This is a matter of the sign-off command, and sign-off stays at eight jobs.
-- The ECO's register skew is 0.601 ns at slow, 1 ps over the frozen layout's 0.6 ns. The specification gives
-  the limit to the frozen layout and reports the ECO's skew, so the project's checks report it on the ECO
-  (`CHECK_SKEW_LIMIT=-`); their first run on `eco_2` held the ECO to 0.6 ns and failed. The repair loop judges
-  only sign-off's checks, so it runs no skew balance on an ECO that meets them. A loop that also judges the
-  project's tree limits would change the frozen stage's inputs and was not run.
-- The trunk of the `clk` tree in release 1.1's layouts is the builder's, where the plan for 1.1 asked for a trunk
-  built by a script with delays matched by its topology. Such a tree now exists and is signed off, but is not yet
-  declared. Nine tree-stage trials are recorded. The builder on a list of gated nets (tD1, `runs/tree_1.rst`)
-  left 394 gated nets unbuilt. Three trials on b12's placement (`runs/tree_2.rst`, scripts in `trials/tree_2/`)
-  built a trunk of drive-8 repeaters in a script (tK1), took the builder's delay buffers out (tK2), and did both
-  (tK3); tK3's skew was 0.533 ns at the tree stage against 0.424, since the latest registers lay about 3 ns below
-  the engine's and the hit buffer's unit gates, inside the builder's subtrees. Five more (`runs/tree_3.rst`,
-  scripts in `trials/tree_3/`) shape those subtrees first: each lower clock gate whose registers lie more than
-  0.9 ns below it is fed early from the top of its unit gate's net by drive-8 repeated lines, and then the trunk
-  is laid, with lines of their own to the seven unit gates. The best, tL5, beat the 1.1 tree at the tree stage
-  (skew 0.412 against 0.424 ns, insertion 3.332–3.744 against 4.174–4.597 ns, clock network 13.626 against 13.794
-  mW). Build b13 took it through routing, repair and the ECO on b12's placement (`runs/close_10.rst`,
-  `runs/eco_3.rst`; its flow is written by `trials/tree_3/make_b13_flow.sh`): SIGNOFF PASS for `close_10` (29
-  checks) and `eco_3` (30 checks), every project check and `make check-eco` passing, every target met, and `make
-  release` on them passing (run `release_3`). Against `close_9`, `close_10` has insertion 3.351–3.910 against
-  4.026–4.557 ns, clock network 13.634 against 13.815 mW, standard cells 51.443 against 51.636 mW, setup +0.469
-  against +0.433 ns; but skew 0.559 against 0.531 ns, SRAM lead 1.286 against 1.925 ns, and idle 8.91% against
-  7.95%, since the trunk's lines run ahead of every gate and toggle in idle too. The ECO's skew is 0.586 ns
-  (0.601 on `eco_2`). The flow now builds that trunk (specification, Clock tree), and `close_11`, the signed-off frozen
-  layout of the current RTL, carries it (skew 0.525 ns); `close_10` and `eco_3` carry the earlier RTL and are not
-  declared. The item closes with the declaration of the current RTL's release. The item stands
-  in `signoff/pending` as a row of the project's own (`clock-plan:trunk`), which sign-off neither judges nor
-  prints: a `--release` run of the frozen design with that row in the list gave SIGNOFF PASS (run `pending_1`).
+- The ECO's repair loop judges only sign-off's checks. On `eco_4` it ran three rounds, the most that
+  `CLOSE_ROUNDS` allows: each round's limit repair met the data transition limit with its 10% margin, but the
+  next round's routing lengthened other nets that no round had changed (a group-gate enable's net from 26.3 to
+  35.0 fF, a drive-1 buffer's from 37.1 to 57.0 fF at slow), which then crossed 0.5 ns (`runs/eco_4.rst`). The
+  third round met every check; had it not, the loop would have gone on to the final report and GDS with the
+  misses left for sign-off to find. The margin does not cover rerouting after legalization, and no fix is made.
+- The loop judges none of the project's tree limits. `eco_4`'s register skew is 0.519 ns at slow; `eco_2`'s was
+  0.601 ns, 1 ps over the frozen layout's 0.6 ns. The specification gives the limit to the frozen layout and
+  reports the ECO's skew, so the project's checks report it on the ECO (`CHECK_SKEW_LIMIT=-`). A loop that also
+  judges the project's tree limits would change the frozen stage's inputs and was not run.
+- Release 1.2 was not judged by one `make signoff` from an empty build folder in one go on its declaration
+  commit, as releases 1.0 and 1.1 were: its frozen layout was built from an empty build folder, and its sign-offs,
+  the project's checks, `make check-eco` and `make release` ran as separate make targets on the layouts standing by
+  their content stamps.
 - `flow/clock_skew_routed.tcl` repeats procedures of `flow/clock_skew.tcl`. Merging them changes the frozen
-  stage's inputs, so it waits for the next layout rebuild.
+  stage's inputs; build b14 was made without it, so it waits for the next layout rebuild.
 - Two mutants survive: the 512x32 wrapper's read flag and the hit buffer's idle-counter enable. A simulation of
   each beside the real logic, over all bench runs at three seeds, found no output that either changes (the
   captured word after a write is the one already held, and every way back into counting restarts the counter),
@@ -214,7 +180,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file (`drawknife_kf` is the top) |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, floating-point reference and their tests |
-| `trials/` | scripts of tree-stage trials that the build does not read (`trials/tree_2/` and `trials/tree_3/`, recorded in `runs/tree_2.rst` and `runs/tree_3.rst`) |
+| `trials/` | scripts of tree-stage trials that the build does not read (`trials/tree_2/` and `trials/tree_3/`, recorded in `runs/tree_2.rst` and `runs/tree_3.rst`); their patches apply to the flow at `46b35b2`, and they run on a checkout of that commit |
 | `tools/` | generator of the sequence table (`rtl/kf_sequence_rom.sv`, `rtl/kf_sequence_pkg.sv`, `doc/operations.rst`) |
 | `tests/` | case generator, generated cases (`tests/cases/`), the four-state reset bench and the faults that show the project's checks fail |
 | `constraints/` | SDC for the `func` and `shift` modes |
