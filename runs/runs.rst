@@ -440,3 +440,14 @@ made the run.
      - 0
      - as ``close_11``
      - ``eco_4.rst``
+   * - release_4
+     - ``dd4062b`` on ``close_11`` and ``eco_4`` (build b14)
+     - ``make release`` on a clean checkout (79 min 9 s): SIGNOFF PASS with ``--release`` for both (30 and 31 checks,
+       the record check among them); release 1.2 declared at ``dd4062b``
+     - +0.567, ECO +0.414
+     - 0
+     - met
+     - 0
+     - 0
+     - as ``close_11``
+     - ``release_4.txt``

@@ -11,16 +11,16 @@ Routed layout of run `close_11`, the frozen design of release 1.2 (Metal2 red, M
 Metal5 yellow): the hit-buffer strips along the north and south edges, the geometry RAM on the east edge, and the
 standard cells between them.
 
-**Release 1.2 is signed off here and not yet declared; release 1.1 stays the release until `make release` passes
-on this commit.** It carries the current RTL, whose seed
+**Release 1.2 is declared at commit `dd4062b`; it supersedes release 1.1.** It carries the current RTL, whose seed
 rule changed at `eca6ffc`: a head seed that lies 3 to 31 bunches ahead of the newest closed bunch waits for its own
 bunch instead of being dropped (specification, Seed rules), so a seed in tag order is no longer lost after bunches
 with no seeds or no hits (bench run `seed_gaps`). Its `clk` tree has the script-built trunk and the early feeds of
 the specification's Clock tree. The layouts are those of build b14: `close_11` is `make closed` from an empty build
 folder at `eca6ffc` (`runs/close_11.rst`), and `eco_4` is `make eco` on it at `f16b23a` (`runs/eco_4.rst`). The
 frozen layout's whole sign-off with `--record` at `914bdc7` gave SIGNOFF PASS (29 checks), and the ECO's at
-`f16b23a` SIGNOFF PASS (30 checks); the project's checks pass on both and `make check-eco` passes. `make release`
-on this commit has not run yet. Unlike releases 1.0 and 1.1, 1.2 was not judged by one
+`f16b23a` SIGNOFF PASS (30 checks); the project's checks pass on both and `make check-eco` passes. On a
+clean checkout of `dd4062b`, with the layouts standing by their content stamps, `make release` gave SIGNOFF PASS for
+both (79 min 9 s; run `release_4`, `runs/release_4.txt`). Unlike releases 1.0 and 1.1, 1.2 was not judged by one
 `make signoff` in one go on the declaration commit: its two sign-offs, the project's checks and `make check-eco`
 ran as the separate make targets that `make signoff` calls, on the same layouts.
 
@@ -41,7 +41,8 @@ is 2,577.60 x 1,731.24 um (core 2,558.40 x 1,708.56 um, aspect 1.50), at 54% uti
 ## Targets and results
 
 Release 1.2: runs `close_11` (build b14, `make closed` at `eca6ffc`, judged at `914bdc7`) and `eco_4` (`make eco`
-at `f16b23a`, judged there), each by a whole sign-off with `--record` and the project's checks. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and routing at
+at `f16b23a`, judged there), each by a whole sign-off with `--record` and the project's checks, and both in
+`release_4` at `dd4062b`. Release 1.1: runs `close_9` (build b12: placement at `93a52f2`, tree and routing at
 `219448c`, repair loop at `6ad0aac`) and `eco_2` (`make eco` at `6ad0aac`), judged in `signoff_3` and `release_2`
 at `7e352d0` and rebuilt with every figure equal in `signoff_4`; release 1.0's figures (`close_8`, `eco_1`) stand in
 the README at `e97694d`. The clock-network and standard-cell power split is `scripts/check_idle_power.py` on
@@ -50,7 +51,7 @@ sign-off's typical extraction.
 | Target | Limit | 1.2 frozen, `close_11` | 1.2 ECO, `eco_4` | 1.1 frozen, `close_9` | 1.1 ECO, `eco_2` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (`--record` at `914bdc7`) | PASS, 30 checks (`--record` at `f16b23a`) | PASS, 30 checks (`signoff_3`) | PASS, 31 checks (`signoff_3`) | sign-off |
-| Release run | SIGNOFF PASS with `--release` | not yet run | not yet run | PASS (`release_2`) | PASS (`release_2`) | sign-off `--release` |
+| Release run | SIGNOFF PASS with `--release` | PASS (`release_4`) | PASS (`release_4`) | PASS (`release_2`) | PASS (`release_2`) | sign-off `--release` |
 | Setup, both modes, slow (typical, fast) | slack >= 0 | +0.567 ns (+2.088, +2.952) | +0.414 ns (+2.002, +2.897) | +0.433 ns (+2.023, +2.935) | +0.289 ns (+1.939, +2.887); no repair needed | sign-off |
 | Hold, both modes, fast (typical, slow) | slack >= 0 | +0.047 ns (+0.097, +0.142) | +0.050 ns (+0.090, +0.111) | +0.028 ns (+0.084, +0.154) | +0.030 ns (+0.078, +0.130) | sign-off |
 | Slew, capacitance, fanout | kit and specification limits | all pass, worst data pin 0.461 ns (0.5) | all pass, worst data pin 0.470 ns (0.5) | all pass, worst data pin 0.455 ns (0.5) | all pass, worst data pin 0.496 ns (0.5) | sign-off |
@@ -120,6 +121,8 @@ Closed:
   (`runs/close_11.rst`).
 - The ECO of release 1.2, `eco_4`: the kit update on `close_11`, three repair rounds, SIGNOFF PASS, the project's
   checks and `make check-eco` passing (`runs/eco_4.rst`).
+- Release 1.2 at `dd4062b` (`close_11`, `eco_4`): `make release` on a clean checkout gives SIGNOFF PASS for both
+  (run `release_4`, 79 min 9 s), the record check among them.
 - The plan's script-built `clk` trunk with delays matched by its topology, declared in release 1.2's layouts
   (release 1.1's keep the builder's trunk). Its trials are recorded in `runs/tree_1.rst`, `runs/tree_2.rst` and
   `runs/tree_3.rst`, and build b13 (`close_10`, `eco_3`, `release_3`) took it through sign-off on release 1.1's
